@@ -1,0 +1,373 @@
+=========================
+Kefalonia-LLRF block plan
+=========================
+
+Kefalonia-LLRF is the bunch split-and-merge controller of the proton-synchrotron beam-control chip. The block, ``llrf``, is one flat sky130hd block with seven SRAM macros. It receives the beam pickup and the gap voltages of four cavity groups on five receive lanes, closes a phase loop on every bunch slot, steps each cavity group through a program of breakpoints and drives four setpoint lanes. Registers and tables are loaded over AHB-Lite.
+
+The block is timed at the slow corner (ss_100C_1v60) with 5% on-chip variation at a ``clk_core`` period of 12.0 ns, and hold is also closed at the fast corner (ff_n40C_1v95). What is seen at the ports and registers is specified in the interface description, which also gives the address map.
+
+Data flow
+=========
+
+.. code-block:: text
+
+   rx lanes 0..4 ──> FIFOs ──┬─ lane 0 ──> beam gate ──> beam CORDIC ──> phase loop ──┐
+                             └─ lanes 1..4 ──> cavity averaging ──> cavity CORDICs ───┤ reference phase
+   events ──> event synchronizers ──> sequencers 0..3 ──> program ──────────────────> combiner ──> tx lanes 0..3
+   AHB-Lite ──> bridge ──> registers, table access ──> seven SRAMs
+
+Lane 0 carries the beam pickup. Lanes 1 to 4 carry the gap voltage of cavity groups 0 to 3. Every unit named here is one module of the RTL.
+
+Receive lanes
+-------------
+
+Each lane captures 16-bit I on the rising edge and 16-bit Q on the falling edge of ``clk_rx``. The revolution marker is captured on both edges. A sample is formed from the I half of rising edge *n* and the Q half of the falling edge that follows it, and is marked when either marker half is high. It is written into the lane's FIFO at rising edge *n* + 1.
+
+The FIFO holds eight words of 34 bits (I, Q, marker and a restart flag). Its pointers cross between the clocks in Gray code through two-flop synchronizers. The core reads a FIFO whenever it is not empty and loads the word into the lane's sample register, so each lane accepts one sample per core cycle. At the fastest receive clock of 64 MHz a sample arrives in at most 77% of the core cycles, so the FIFO never fills. A write to a full FIFO would be dropped. This cannot happen with the clocks in their specified ranges.
+
+A word written at ``clk_rx`` edge *W* reaches the sample register as follows. The first ``clk_core`` rising edge after *W* (C1) and the next (C2) take the write pointer through the synchronizer. The FIFO is seen not empty in the cycle after C2, and the sample register is loaded at C3. The sample is present in the core cycle that starts at C3, which is cycle 1 of the latency count. The read pointer returns through the same kind of synchronizer.
+
+The first sample written after the receive side leaves reset carries the restart flag. The beam side and the cavity averaging use it to realign (see Resets).
+
+Beam gate and accumulator
+-------------------------
+
+A turn begins at each marked beam sample. A sample counter is set to 0 by the marked sample and counts every later beam sample, saturating at 65535. The bunch slot pointer is set to 0 at the marked sample. ``BEAM_CTRL`` is sampled at each marked sample: the turn is processed only if its enable bit was 1, and slots 0 to ``last_slot`` are processed in order.
+
+The gate-window table gives slot *b* its first and last sample number (``first`` in bits 15:0, ``last`` in bits 31:16). Windows must obey these rules, or the results of the turn are undefined (the block never hangs on a bad table):
+
+* ``first[0]`` is at least 2.
+* ``first[b] <= last[b]`` and ``last[b] - first[b] <= 255``.
+* ``first[b+1] >= last[b] + 2``, so at least one sample lies between two windows.
+
+The gate stage works on the sample in the sample register (cycle 2 for that sample). When the count equals ``first`` of the current slot, the window opens and the 24-bit sums of I and Q restart from that sample. Every later sample up to and including the one whose count equals ``last`` is added. At that sample the window closes, the sums are complete, the bunch is passed to the beam CORDIC, and the slot pointer advances. After slot ``last_slot`` has closed, no window opens until the next marked sample. A marked sample abandons a window that is still open, and that bunch is lost. A restart flag on a beam sample that is not marked stops the turn, and the gate waits for the next marked sample.
+
+The offset of a slot is read from the phase-offset table when its window opens, and its integrator from the integrator table when its window closes.
+
+CORDIC engines
+--------------
+
+The beam engine and the cavity engines are identical pipelined vectoring CORDICs. The input is a 24-bit signed pair (X, Y). The datapath is 26-bit signed for x and y, and the angle z is a 20-bit unsigned number in units of 2\ :sup:`-20` of a turn, wrapping.
+
+The first stage pre-rotates into the right half plane. When X < 0, x = -X, y = -Y and z = 2\ :sup:`19`. Otherwise x = X, y = Y and z = 0.
+
+Sixteen iterations follow, two in each of eight stages. In iteration *i* (0 to 15), with ``>>>`` an arithmetic shift:
+
+* if y >= 0: x' = x + (y >>> i), y' = y - (x >>> i), z' = z + A\ :sub:`i`
+* otherwise: x' = x - (y >>> i), y' = y + (x >>> i), z' = z - A\ :sub:`i`
+
+A\ :sub:`i` is round(2\ :sup:`20` atan(2\ :sup:`-i`) / 2π):
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - A\ :sub:`i`
+     - 131072
+     - 77376
+     - 40884
+     - 20753
+     - 10417
+     - 5213
+     - 2607
+     - 1304
+     - 652
+     - 326
+     - 163
+     - 81
+     - 41
+     - 20
+     - 10
+     - 5
+
+The phase is ((z + 8) >> 4) mod 65536, where 65536 is a full turn. The magnitude is x after the last iteration, which carries the CORDIC gain of about 1.6468. No overflow can occur: |x| stays below 1.6468 · √2 · 2\ :sup:`23` < 2\ :sup:`25`. The engine takes one input per cycle, and its result is available nine cycles after the input enters the pre-rotation stage.
+
+Cavity averaging and engines
+----------------------------
+
+``CAV_ENGINES`` (*E*) is the sizing parameter of ``llrf`` and takes 1, 2 or 4. Each cavity lane sums *N* = 4 / *E* consecutive samples, I and Q separately, and the sum is sign-extended to 24 bits. The count restarts on a sample with the restart flag and after a core reset. Markers are ignored on the cavity lanes.
+
+Engine *e* serves groups *eN* to *eN* + *N* - 1. Each group holds one completed sum until its engine takes it. An engine takes at most one sum per cycle, and when several are waiting it takes them in round-robin order, starting after the group it took last. A group produces a sum at most every *N* cycles, so a held sum is never overwritten. A sum completed by the sample of cycle 1 is held from cycle 3 and can be taken in cycle 3.
+
+For group *g*, the status register ``CAVITY[g]`` holds the phase and the amplitude min(x >> log2 *N*, 65535) from the tenth cycle after its sum was taken (a sum taken in cycle *t* shows from cycle *t* + 10). The reference phase of the beam loop is the phase in ``CAVITY[REF_GROUP]``.
+
+Phase loop
+----------
+
+For a bunch of slot *b*, the phase error is
+
+   e = (bunch phase - reference phase - offset[b]) mod 65536,
+
+read as a signed 16-bit number. The reference phase is the one held in cycle 12 of the bunch. A bunch whose magnitude is below ``MAG_THRESHOLD`` is empty. An empty bunch changes no loop state, that is neither the integrator, the term nor the common correction.
+
+The gains ``GAIN_P``, ``GAIN_I`` and ``GAIN_C`` are signed 16-bit numbers. With 32-bit signed products, saturating sums sat32 and sat16, and ``>>>`` an arithmetic shift, a bunch that is not empty computes
+
+   integrator' = sat32(integrator[b] + GAIN_I · e)
+
+   term = sat16((GAIN_P · e >>> 8) + (integrator' >>> 16))
+
+   common' = sat32(common + GAIN_C · e)
+
+and writes integrator' back to slot *b*. The common correction ``c`` is bits 31:16 of ``common``, shared by all bunches and all four groups.
+
+The integrator is read when the window closes, but the value used is the table's content for slot *b* at the start of the bunch's cycle 15, including every write made before it. The loop forwards the write-backs of earlier bunches of the same slot that are still in the pipeline. This matters when a turn is shorter than the pipeline. Two bunches of one slot are at least three cycles apart, because ``first[0]`` is at least 2.
+
+An AHB write to ``integrator[b]`` that is performed in a cycle between the bunch's integrator read (cycle 3) and its write-back (cycle 16), both included, drops that write-back. The written value stands, and the bunch's term and common correction still take effect.
+
+Sequencers
+----------
+
+Each group has a sequencer that steps through a program in its own breakpoint table of 128 breakpoints. Breakpoint *k* occupies words 4\ *k* to 4\ *k* + 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 15:0
+     - target amplitude (unsigned)
+   * - 0
+     - 31:16
+     - target phase (a full turn is 65536)
+   * - 1
+     - 31:0
+     - amplitude increment, signed
+   * - 2
+     - 31:0
+     - phase increment, signed
+   * - 3
+     - 25:0
+     - duration in core cycles (0 ends the program)
+   * - 3
+     - 28:26
+     - event line to wait for
+   * - 3
+     - 29
+     - wait for the event before starting
+   * - 3
+     - 31:30
+     - increment scale *s*
+
+The sequencer keeps amplitude and phase in 44-bit accumulators with 28 fraction bits. The program output is bits 43:28 of each accumulator. An increment is in units of 2\ :sup:`-(16+4s)`, so each cycle of a segment adds the increment, sign-extended and shifted left by 12 - 4\ *s*, to the accumulator. Both accumulators wrap. A segment lasts exactly its duration *D* in cycles, with durations from 1 to 7 taken as 8. In the last cycle the accumulator is loaded with the target and a zero fraction, so the program lands exactly on every target. Software computes an increment as (target - start) · 2\ :sup:`16+4s` / *D* and chooses the largest scale whose increment fits in 32 bits. With *s* = 3 the landing step is below 0.1 units for a segment of 0.5 s.
+
+A segment that starts in cycle *t0* gives the outputs start + *j* · increment in cycle *t0* + *j* for *j* = 1 to *D* - 1, and the target in cycle *t0* + *D*. The next segment can start in cycle *t0* + *D*.
+
+The next breakpoint is fetched over port 0 of the group's table in the four cycles after a segment starts, or after the run command, and is ready five cycles after its fetch begins. A segment of at least eight cycles therefore hides the fetch. In each cycle in which the group is running, is not inside a segment and has its next breakpoint ready, the sequencer decides:
+
+* A duration of 0 ends the program. The group stops running in the next cycle and the outputs hold.
+* A breakpoint that waits for event line *l* waits while line *l* has neither pulsed in this cycle nor been seen.
+* Otherwise the segment starts in this cycle.
+
+Each sequencer keeps one seen flag for each of the eight event lines. A pulse sets the flag of its line. The run command clears all flags. When a segment starts, the flags are loaded with the pulses of that cycle, except the pulse that released the breakpoint. An event that arrives during a segment, before the breakpoint that waits for it has even been fetched, is therefore kept, and an event that released one breakpoint never releases the next one too.
+
+Writing ``SEQ_CTRL[g]`` with the run bit set starts the program at its start index, also when the group is already running. The segment in progress is abandoned and the outputs hold until the first new segment starts. The group runs from the cycle after the write is performed, and the first breakpoint is fetched then. Writing the run bit as 0 stops the group in the next cycle. The accumulators keep their values through stops and starts and are cleared only by the core reset.
+
+Events
+------
+
+Each of the eight event lines is sampled at every rising ``clk_tmg`` edge. A high sample toggles the line's toggle register. Pulses on one line are at least ten ``clk_tmg`` cycles apart. In the core, the toggle passes a two-flop synchronizer, and a change gives a pulse of one core cycle. A toggle at ``clk_tmg`` edge *T* gives a pulse in the core cycle that starts at the third ``clk_core`` rising edge after *T*, counted as for the FIFO. A pulse reaches all four sequencers in the same cycle.
+
+Combiner and transmit lanes
+---------------------------
+
+For every group *g* and every core cycle the combiner forms
+
+   phase[g] = prog_phase[g] + term + h[g] · c (mod 65536)
+
+   amplitude[g] = prog_amp[g]
+
+with ``h[g]`` the unsigned 8-bit harmonic number from ``HARMONIC``. All four groups take the same term and the same ``c`` in the same cycle. The sum is pipelined as the latency table shows, and the result is registered in the output flops beside the east pins. Seen at the pins in cycle *t*:
+
+* ``tx_phase[g]`` = prog_phase[g](*t* - 2) + term(*t* - 2) + h[g](*t* - 1) · c(*t* - 1), mod 65536
+* ``tx_amp[g]`` = prog_amp[g](*t* - 2)
+* ``tx_valid[g]`` = 1 when group *g* was running in cycle *t* - 2 and the core is out of reset
+
+Here a value at cycle *x* is the register's content during that cycle. ``clk_tx`` is ``clk_core`` inverted. The output flops launch on the rising edge of ``clk_core``, which is the falling edge of ``clk_tx``, so the data are centred on the rising edge of ``clk_tx``.
+
+Latency
+=======
+
+The latency bound is 21 core cycles from the cycle in which the last gated sample of a bunch is in the sample register (cycle 1) to the cycle in which its corrected setpoint is on the east pins. The design uses 18 and keeps three in reserve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 1
+     - FIFO read into the sample register
+   * - 2
+     - gate test and accumulation, sums complete
+   * - 3
+     - CORDIC pre-rotation, integrator read address
+   * - 4 to 11
+     - CORDIC iterations, two per stage
+   * - 12
+     - phase error and empty test
+   * - 13 to 14
+     - ``GAIN_P · e``, ``GAIN_I · e`` and ``GAIN_C · e``, two-stage multipliers
+   * - 15
+     - integrator update and term
+   * - 16
+     - common correction update into four per-group copies of ``c``, ``prog + term`` for each group, integrator write-back
+   * - 17
+     - ``(prog + term) + h[g] · c`` for all four groups
+   * - 18
+     - output flops at the east pins
+
+The cycle 17 path is the critical one, since neither the fan-out of ``c`` nor the sum may be split over two cycles. Each group has its own copy of ``c``, loaded in cycle 16 with the same value and kept apart in synthesis, so each product tree sees a local register. ``h[g]`` is Booth-recoded in radix 4 from its register off the path, which leaves five partial products, and ``prog + term`` is summed in cycle 16, which leaves six rows in all. With a plain 8 x 16 array and one ``c`` register for four trees along the east edge, the path would need about 11.9 ns of the 12 ns at the slow corner.
+
+Table reads are off the loop path. The offset is read when the window opens and the integrator when it closes, and each read has its data in a register two cycles later.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Macro
+     - Count
+     - Ports
+   * - breakpoints, one per group (128 x 4 words)
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 4
+     - port 0 only, the sequencer first and AHB in free cycles
+   * - gate windows
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 1
+     - port 1 datapath read, port 0 AHB
+   * - phase offsets
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 1
+     - port 1 datapath read, port 0 AHB
+   * - loop integrators
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 1
+     - port 1 datapath read, port 0 write-back first and AHB in free cycles
+
+A write on port 0 and a read on port 1 of the same row in the same cycle give undefined read data in these macros. The table access logic therefore holds an AHB write for as long as port 1 reads the same row, so the datapath reads the old word and the write follows. A datapath read on port 1 that meets an integrator write-back on port 0 gets undefined data, which the loop's forwarding replaces.
+
+The macros have a typical Liberty view only and drive read data after the falling clock edge, so a read has half a cycle. Read data goes straight into a register. Every timing figure on these paths carries a 10% derate on the typical view and is an estimate. The unused port 1 of each breakpoint table is disabled and its inputs are tied. Each macro sits behind a wrapper (``sram_512x32``, ``sram_256x32``). Clock gates (``clock_gate``, on sky130_fd_sc_hd__sdlclkp), synchronizers (``sync_bit``), reset synchronizers and the ``clk_tx`` inverter (``clock_inverter``) have wrappers too.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period (ns)
+     - Contents
+   * - ``clk_core``
+     - input, chip PLL
+     - 12.0
+     - everything not listed below, all seven SRAMs
+   * - ``clk_rx``
+     - input, forwarded by the front end, 40 to 64 MHz
+     - 15.625
+     - capture flops, FIFO write sides
+   * - ``clk_tx``
+     - output, ``clk_core`` inverted
+     - 12.0
+     - generated clock on the ``clk_tx`` port
+   * - ``hclk``
+     - input, fabric
+     - 20.0
+     - AHB side of the bridge
+   * - ``clk_tmg``
+     - input, timing receiver
+     - 16.0
+     - event toggle registers
+
+``clk_rx``, ``hclk`` and ``clk_tmg`` are asynchronous to ``clk_core`` and to each other. Every crossing passes a ``sync_bit`` or a structure qualified by one: Gray pointers for the FIFOs, request and acknowledge toggles with held address and data for the bridge, and toggles for the events. Each crossing is bounded by a maximum delay of at most 12 ns that ignores clock latency, and its hold check is cut.
+
+Resets
+======
+
+Each domain has its own active-low reset. The rule for every crossing is that a reset of one side alone never clears state that the other side reads. Pointers, toggles and acknowledges that cross are therefore cleared only by the core reset, which also clears their readers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Acts on
+   * - ``rst_core_n``
+     - 200 ns
+     - the core, both pointers of every FIFO and their synchronizers, the event toggles, the bridge's request toggle and acknowledge synchronizer
+   * - ``rst_rx_n``
+     - 100 ns
+     - the capture flops and sample pairing of every lane
+   * - ``hresetn``
+     - 2 ``hclk`` cycles
+     - the bridge's address capture and response logic
+   * - ``rst_tmg_n``
+     - 3 ``clk_tmg`` cycles
+     - the sampling of the event lines
+
+``rst_core_n`` is sampled by a two-flop synchronizer in ``clk_core`` that asserts and releases the core reset synchronously. The core reset acts from the second ``clk_core`` rising edge after ``rst_core_n`` falls to the second edge after it rises. The core logic therefore never sees a reset edge inside its setup window, and the transmit output flops, which are cleared synchronously, change only just after a ``clk_core`` edge. ``rst_core_n`` also enters a reset synchronizer in ``clk_rx``, ``hclk`` and ``clk_tmg`` each, asserted asynchronously and released after two edges of that clock. The minimum length covers two cycles of the slowest receive clock (25 ns each) for the release, an AHB transfer in flight, and sixteen core cycles.
+
+While the core is in reset, ``tx_valid`` and the other transmit outputs are 0, event pulses are dropped, samples are not taken, and an AHB access completes with an ERROR response and no effect. An AHB write that is in flight when ``rst_core_n`` falls gets an ERROR response and may or may not be written. Registers return to their reset values. The tables keep their contents.
+
+``rst_rx_n`` alone clears the capture flops through a reset synchronizer in ``clk_rx``. Nothing is written while it is low. The FIFO pointers are kept, so the words already written are read out as usual. The first sample after the release carries the restart flag, so the beam gate waits for the next marked sample and the cavity sums start afresh.
+
+``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite requires, and is used without a synchronizer. It clears the address capture and the response logic at once, and a transfer in the first cycle after its release is taken. A request that was already passed to the core when ``hresetn`` fell is still performed, and the bridge issues no new request until it is acknowledged.
+
+``rst_tmg_n`` alone stops the sampling of the event lines through a reset synchronizer in ``clk_tmg``. The toggles keep their state, so no false event is made. Events that arrive while it is low are lost.
+
+In the ``shift`` mode every reset synchronizer passes its reset pin straight through, selected by ``test_mode``, so that shifting a 0 through its flops never clears a domain.
+
+Modes and scan
+==============
+
+The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are 1 and every clock input runs at 25 MHz (40 ns). Full scan covers every flop. Clock gates are opened by ``scan_en`` on their test enable. Chains stay within one clock domain, negative-edge flops come first in a chain, and no chain ends on the first stage of a synchronizer. With at most 600 flops in a chain, the design has 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``). In the RTL the scan outputs are tied low and the chains are stitched after placement.
+
+Floorplan
+=========
+
+The outline is a rectangle sized so that standard cells, taps and macros of the routed block fill 48% of the core, with fill and decap cells not counted. The core is sized from the placed and repaired cell area, which is about a quarter above the synthesized area because of taps, the clock trees, repair buffers and receive delay cells. The macros take 1.71 mm\ :sup:`2`. The width follows the data, which runs from the west pins to the east pins.
+
+.. code-block:: text
+
+                   north: AHB, events, hclk, clk_tmg (between the macros)
+      +-------------------------------------------------------------------+
+      | [gate windows]        AHB bridge, registers   [bp 0]     [bp 1]    |
+    W | rx lanes, FIFOs  beam gate, CORDIC   PI loop   sequencers  combiner | E
+      | cavity averaging, cavity CORDICs                          tx flops  |
+      | [offsets] [integrators]   clock root          [bp 2]     [bp 3]    |
+      +-------------------------------------------------------------------+
+                   south: clk_core, resets, test and scan (between the macros)
+
+The breakpoint tables of groups 0 and 1 are placed on the north edge and those of groups 2 and 3 on the south edge, in the east half beside the sequencers and the combiner, with port 0 facing the band. The three slot tables are placed in the west half near the beam path, with port 1 facing the band. Where a used port faces a die edge or another macro, a channel of at least 60 um is left. Receive pins are grouped by lane along the west edge within the band with ``clk_rx`` in the middle, and transmit pins by group along the east edge with ``clk_tx`` in the middle.
+
+Clock trees
+===========
+
+``clk_core`` enters at the south edge and is built as one balanced tree, with an insertion delay of at most 3.5 ns and a skew of at most 0.7 ns. The SRAM clock pins are on the register tree. ``clk_tx`` is made by the clock inverter, which is placed beside the east pins. The 132 transmit output flops and the inverter hang on one sub-tree of ``clk_core`` whose branch point is at most 0.5 ns above them. The clock arrival spread over the 33 flops of each transmit lane is at most 0.6 ns, and each flop is within 0.3 ns of the inverter's clock input.
+
+``clk_rx`` has its own short tree over the capture flops, with an insertion delay of at most 3.0 ns. The receive data are delayed where needed so that the data-to-clock offset at the capture flops is centred in the window of ±2.4 ns, with a spread of at most 0.5 ns within a lane and 1.0 ns across all five. ``hclk`` and ``clk_tmg`` drive small local trees at the north edge.
+
+Power
+=====
+
+The grid uses met1 rails, met4 vertical straps and met5 horizontal straps. Signal routing uses met1 to met4 only. The met5 straps cross the SRAMs and connect to their met4 rings (``vccd1``, ``vssd1``). The block is fed at the ends of its met5 straps on the west and east edges, and the static drop on each rail must stay within 3% with 5 mW for each SRAM.
