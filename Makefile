@@ -1,0 +1,26 @@
+SHELL := /bin/bash
+THREADS ?= 8
+BUILD := build
+
+.PHONY: all ci model-test vectors bench mutants coverage signoff clean
+
+all: flow
+
+model-test:
+	python3 -m unittest discover -s model -v
+
+vectors:
+	python3 model/make_vectors.py
+
+bench:
+	signoff run signoff/llrf.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run signoff/llrf.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+
+coverage:
+	signoff run signoff/llrf.toml --only coverage --out $(BUILD)/signoff/coverage
+
+ci: model-test bench ci-flow
+
+include flow/flow.mk
