@@ -282,7 +282,7 @@ Fields not listed read as 0 and ignore writes. RW fields read back as written.
      - RO
      - 15:0 ``phase``, 23:16 ``slot``, 24 ``empty``
      - 0
-     - phase and slot of the last bunch, empty or not
+     - phase and slot of the last bunch, empty or not, from its cycle 13
    * - 0x030 + 4\ *g*
      - ``CAVITY[g]``
      - RO

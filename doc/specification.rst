@@ -40,7 +40,7 @@ The gate-window table gives slot *b* its first and last sample number (``first``
 * ``first[b] <= last[b]`` and ``last[b] - first[b] <= 255``.
 * ``first[b+1] >= last[b] + 2``, so at least one sample lies between two windows.
 
-The gate stage works on the sample in the sample register (cycle 2 for that sample). When the count equals ``first`` of the current slot, the window opens and the 24-bit sums of I and Q restart from that sample. Every later sample up to and including the one whose count equals ``last`` is added. At that sample the window closes, the sums are complete, the bunch is passed to the beam CORDIC, and the slot pointer advances. After slot ``last_slot`` has closed, no window opens until the next marked sample. A marked sample abandons a window that is still open, and that bunch is lost. A restart flag on a beam sample that is not marked stops the turn, and the gate waits for the next marked sample.
+The gate test of a sample is made in cycle 2, the cycle after the sample is in the sample register. When the count equals ``first`` of the current slot, the window opens and the 24-bit sums of I and Q restart from that sample. Every later sample up to and including the one whose count equals ``last`` is added. At that sample the window closes, the sums are complete, the bunch is passed to the beam CORDIC, and the slot pointer advances. After slot ``last_slot`` has closed, no window opens until the next marked sample. A marked sample abandons a window that is still open, and that bunch is lost. A restart flag on a beam sample that is not marked stops the turn, and the gate waits for the next marked sample.
 
 The offset of a slot is read from the phase-offset table when its window opens, and its integrator from the integrator table when its window closes.
 
@@ -103,7 +103,7 @@ Cavity averaging and engines
 
 ``CAV_ENGINES`` (*E*) is the sizing parameter of ``llrf`` and takes 1, 2 or 4. Each cavity lane sums *N* = 4 / *E* consecutive samples, I and Q separately, and the sum is sign-extended to 24 bits. The count restarts on a sample with the restart flag and after a core reset. Markers are ignored on the cavity lanes.
 
-Engine *e* serves groups *eN* to *eN* + *N* - 1. Each group holds one completed sum until its engine takes it. An engine takes at most one sum per cycle, and when several are waiting it takes them in round-robin order, starting after the group it took last. A group produces a sum at most every *N* cycles, so a held sum is never overwritten. A sum completed by the sample of cycle 1 is held from cycle 3 and can be taken in cycle 3.
+Engine *e* serves groups *eN* to *eN* + *N* - 1. Each group holds one completed sum until its engine takes it. An engine takes at most one sum per cycle, and when several are waiting it takes them in round-robin order, starting after the group it took last. After reset the order starts at the engine's first group. A group produces a sum at most every *N* cycles, so a held sum is never overwritten. A sum completed by the sample of cycle 1 is held from cycle 3 and can be taken in cycle 3.
 
 For group *g*, the status register ``CAVITY[g]`` holds the phase and the amplitude min(x >> log2 *N*, 65535) from the tenth cycle after its sum was taken (a sum taken in cycle *t* shows from cycle *t* + 10). The reference phase of the beam loop is the phase in ``CAVITY[REF_GROUP]``.
 
@@ -166,7 +166,7 @@ Each group has a sequencer that steps through a program in its own breakpoint ta
      - 31:30
      - increment scale *s*
 
-The sequencer keeps amplitude and phase in 44-bit accumulators with 28 fraction bits. The program output is bits 43:28 of each accumulator. An increment is in units of 2\ :sup:`-(16+4s)`, so each cycle of a segment adds the increment, sign-extended and shifted left by 12 - 4\ *s*, to the accumulator. Both accumulators wrap. A segment lasts exactly its duration *D* in cycles, with durations from 1 to 7 taken as 8. In the last cycle the accumulator is loaded with the target and a zero fraction, so the program lands exactly on every target. Software computes an increment as (target - start) · 2\ :sup:`16+4s` / *D* and chooses the largest scale whose increment fits in 32 bits. With *s* = 3 the landing step is below 0.1 units for a segment of 0.5 s.
+The sequencer keeps amplitude and phase in 44-bit accumulators with 28 fraction bits. The program output is bits 43:28 of each accumulator. An increment is in units of 2\ :sup:`-(16+4s)`, so each cycle of a segment adds the increment, sign-extended and shifted left by 12 - 4\ *s*, to the accumulator. Both accumulators wrap. A segment lasts exactly its duration *D* in cycles, with durations from 1 to 7 taken as 8. In the last cycle the accumulator is loaded with the target and a zero fraction, so the program lands exactly on every target. Software computes an increment as (target - start) · 2\ :sup:`16+4s` / *D*, rounded to the nearest integer, and chooses the largest scale whose increment fits in 32 bits. With *s* = 3 the landing step is below 0.1 units for a segment of 0.5 s. After breakpoint 127 the sequencer continues at breakpoint 0.
 
 A segment that starts in cycle *t0* gives the outputs start + *j* · increment in cycle *t0* + *j* for *j* = 1 to *D* - 1, and the target in cycle *t0* + *D*. The next segment can start in cycle *t0* + *D*.
 
