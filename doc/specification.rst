@@ -172,13 +172,13 @@ A segment that starts in cycle *t0* gives the outputs start + *j* · increment i
 
 The next breakpoint is fetched over port 0 of the group's table in the four cycles after a segment starts, or after the run command, and is ready five cycles after its fetch begins. A segment of at least eight cycles therefore hides the fetch. In each cycle in which the group is running, is not inside a segment and has its next breakpoint ready, the sequencer decides:
 
-* A duration of 0 ends the program. The group stops running in the next cycle and the outputs hold.
+* A duration of 0 ends the program, whatever its wait bit. The group stops running in the next cycle and the outputs hold.
 * A breakpoint that waits for event line *l* waits while line *l* has neither pulsed in this cycle nor been seen.
 * Otherwise the segment starts in this cycle.
 
 Each sequencer keeps one seen flag for each of the eight event lines. A pulse sets the flag of its line. The run command clears all flags. When a segment starts, the flags are loaded with the pulses of that cycle, except the pulse that released the breakpoint. An event that arrives during a segment, before the breakpoint that waits for it has even been fetched, is therefore kept, and an event that released one breakpoint never releases the next one too.
 
-Writing ``SEQ_CTRL[g]`` with the run bit set starts the program at its start index, also when the group is already running. The segment in progress is abandoned and the outputs hold until the first new segment starts. The group runs from the cycle after the write is performed, and the first breakpoint is fetched then. Writing the run bit as 0 stops the group in the next cycle. The accumulators keep their values through stops and starts and are cleared only by the core reset.
+Writing ``SEQ_CTRL[g]`` with the run bit set starts the program at its start index, also when the group is already running. The segment in progress is abandoned, the cycle of the write makes no step, and the outputs hold until the first new segment starts. The group runs from the cycle after the write is performed, and the first breakpoint is fetched then. Writing the run bit as 0 stops the group in the next cycle. The accumulators keep their values through stops and starts and are cleared only by the core reset.
 
 Events
 ------

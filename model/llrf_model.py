@@ -477,8 +477,14 @@ class Llrf:
             if samples[group + 1] is not None:
                 self.cavity.accumulate(cycle, group, samples[group + 1])
 
-        for sequencer in self.sequencers:
-            sequencer.step(cycle, pulses & 0xFF)
+        # a command cycle makes no step or decision, and a stop keeps that cycle's pulses
+        commands = {(address - SEQ_CTRL) >> 2: data for address, data in writes
+                    if SEQ_CTRL <= address < SEQ_CTRL + 4 * GROUPS}
+        for group, sequencer in enumerate(self.sequencers):
+            if group not in commands:
+                sequencer.step(cycle, pulses & 0xFF)
+            elif not commands[group] >> 8 & 1:
+                sequencer.seen |= pulses & 0xFF
 
         # end of cycle: datapath updates, then write-backs, then the performed writes
         for address, value in self.commits:

@@ -188,10 +188,10 @@ class Sequencing(unittest.TestCase):
         writes = {0: [(model.SEQ_CTRL + 8, 0x100)], 20: [(model.SEQ_CTRL + 8, 0x100)]}
         outputs = run(core, 45, writes=writes)
         amps = [o.tx_amp[2] for o in outputs]
-        # segment from cycle 6, abandoned after the add at the end of cycle 20
+        # segment from cycle 6, abandoned in the command cycle 20 with no add
         self.assertEqual(amps[2 + 20], 1400)
-        self.assertEqual(set(amps[2 + 21:2 + 27]), {1500})
-        self.assertEqual(amps[2 + 27], 1600)
+        self.assertEqual(set(amps[2 + 21:2 + 27]), {1400})
+        self.assertEqual(amps[2 + 27], 1500)
 
     def test_stop_and_wrap(self):
         core = Llrf()
