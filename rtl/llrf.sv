@@ -1,5 +1,5 @@
 module llrf #(
-    parameter int CAV_ENGINES = 2
+    parameter int CAV_ENGINES = 1
 ) (
     input  logic        clk_core,
     input  logic        rst_core_n,
