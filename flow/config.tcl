@@ -1,0 +1,48 @@
+# synthesis
+set synth_period_ps 12000
+set synth_corner ss_100C_1v60
+set dont_use_cells {
+  sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
+  sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+  sky130_fd_sc_hd__dfrbp_* sky130_fd_sc_hd__dfsbp_* sky130_fd_sc_hd__dfxbp_*
+  sky130_fd_sc_hd__sdfrbp_* sky130_fd_sc_hd__sdfsbp_* sky130_fd_sc_hd__sdfxbp_*
+  sky130_fd_sc_hd__sedf*
+}
+
+# floorplan
+set target_utilization 0.48
+set layout_growth 1.25
+set aspect_ratio 1.67
+set core_margin 10.0
+set macro_channel 60.0
+set macro_grid_pitch 6.9
+set macro_grid_offset 0.8
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set macro_halo 5.0
+set port_strip 20.0
+set tap_distance 14
+set tap_row_min_width 14
+
+# power grid
+set rail_width 0.48
+set strap_width 1.6
+set met4_strap_pitch 27.14
+set met5_strap_pitch 27.2
+
+# placement
+set place_density 0.50
+
+# repair
+set slew_margin 20
+set cap_margin 20
+set setup_margin 0.0
+
+# routing
+set min_routing_layer met1
+set max_routing_layer met4
+set min_clock_routing_layer met3
+
+# scan
+set scan_max_length 600

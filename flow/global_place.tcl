@@ -1,0 +1,115 @@
+source [file dirname [info script]]/setup.tcl
+
+open_stage 5_pdn.odb
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+# port registers
+# Each receive pin's buffer and capture flops, and each transmit pin's output flop and
+# buffer, are placed in the row beside the pin and fixed while the rest is placed around
+# them, since either side of each pin window has only a few hundred ps.
+set row_of {}
+foreach row [$block getRows] {
+  dict set row_of [[$row getBBox] yMin] $row
+}
+set taken {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    dict lappend taken [lindex [$inst getLocation] 1] [list [lindex [$inst getLocation] 0] [[$inst getMaster] getWidth]]
+  }
+}
+
+proc place_beside {cells y side} {
+  global row_of taken core
+  if {[llength $cells] == 0} {
+    return
+  }
+  set height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+  set row_y [expr {[$core yMin] + (($y - [$core yMin]) / $height) * $height}]
+  set row [dict get $row_of $row_y]
+  set x [expr {$side eq "west" ? [$core xMin] : [$core xMax]}]
+  foreach inst $cells {
+    if {[$inst getPlacementStatus] eq "FIRM"} continue
+    set width [[$inst getMaster] getWidth]
+    set busy [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]
+    while 1 {
+      set left [expr {$side eq "west" ? $x : $x - $width}]
+      set clash ""
+      foreach span $busy {
+        lassign $span start span_width
+        if {$left < $start + $span_width && $start < $left + $width} {
+          set clash $span
+        }
+      }
+      if {$clash eq ""} break
+      lassign $clash start span_width
+      set x [expr {$side eq "west" ? $start + $span_width : $start}]
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $left $row_y
+    $inst setPlacementStatus FIRM
+    dict lappend taken $row_y [list $left $width]
+    set x [expr {$side eq "west" ? $left + $width : $left}]
+  }
+}
+
+proc pin_y {port} {
+  set box [lindex [[lindex [[[ord::get_db_block] findBTerm [get_full_name $port]] getBPins] 0] getBoxes] 0]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc is_flop {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master findMTerm Q] ne "NULL" && ([$master findMTerm CLK] ne "NULL" || [$master findMTerm CLK_N] ne "NULL")}]
+}
+
+# the port buffer and the flops across it; none for a port that the logic leaves unread
+proc beyond_buffer {port direction} {
+  set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+  if {[llength [$net getITerms]] == 0} {
+    return {}
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  set cells [list $buffer]
+  foreach term [$buffer getITerms] {
+    if {[$term getSigType] ne "SIGNAL" || [$term getIoType] ne $direction || [$term getNet] eq "NULL"} continue
+    foreach other [[$term getNet] getITerms] {
+      if {[$other getInst] ne $buffer && [is_flop [$other getInst]]} {
+        lappend cells [$other getInst]
+      }
+    }
+  }
+  return $cells
+}
+
+set placed {}
+foreach port [get_ports {rx_iq* rx_mark*}] {
+  set cells [beyond_buffer $port OUTPUT]
+  place_beside $cells [pin_y $port] west
+  lappend placed {*}$cells
+}
+foreach port [get_ports {tx_amp* tx_phase* tx_valid*}] {
+  set cells [beyond_buffer $port INPUT]
+  place_beside $cells [pin_y $port] east
+  lappend placed {*}$cells
+}
+set inverter [lmap cell [get_cells u_clk_tx_inv*] {sta::sta_to_db_inst $cell}]
+place_beside $inverter [pin_y [get_ports clk_tx]] east
+lappend placed {*}$inverter
+set placed [lsort -unique $placed]
+puts "port registers: [llength $placed] cells placed beside their pins"
+
+# conb_1 beside some cells breaks npc.2
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+global_placement -density $place_density
+
+# the port registers may be resized by repair, so the legalizer is free to move them again
+foreach inst $placed {
+  $inst setPlacementStatus PLACED
+}
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+
+write_db $build/6_global_place.odb
