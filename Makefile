@@ -2,7 +2,7 @@ SHELL := /bin/bash
 THREADS ?= 8
 BUILD := build
 
-.PHONY: all ci model-test vectors bench mutants coverage signoff clean
+.PHONY: all ci early model-test vectors bench mutants coverage
 
 all: flow
 
@@ -21,6 +21,9 @@ mutants:
 coverage:
 	signoff run signoff/llrf.toml --only coverage --out $(BUILD)/signoff/coverage
 
-ci: model-test bench ci-flow
+early: $(BUILD)/llrf/6_global_place.odb
+	signoff run signoff/llrf.toml --early $(BUILD)/llrf/6_global_place.odb --out $(BUILD)/signoff/early
+
+ci: model-test bench ci-flow early
 
 include flow/flow.mk

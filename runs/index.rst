@@ -1,0 +1,45 @@
+====
+Runs
+====
+
+Each run that decided something has a record in this folder. Slacks are at the slow corner in the ``func`` mode for setup, and at the fast corner for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+   * - first synthesis, 1, 2 and 4 engines (first_synthesis.rst)
+     - fdccf2a
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 0.42, 0.49, 0.63
+   * - two engines, pins free (first_placement.rst)
+     - fdccf2a
+     - detailed placement
+     - -0.535
+     - -16.41
+     - +0.023
+     - not run
+     - not run
+     - 0.49
+   * - one engine, pin flops fixed (first_placement.rst)
+     - 27baf7a, with the receive reset change of the next commit
+     - detailed placement
+     - +0.001
+     - 0
+     - +0.027
+     - not run
+     - not run
+     - 0.47
