@@ -16,7 +16,7 @@ bench:
 	signoff run signoff/llrf.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
 mutants:
-	signoff run signoff/llrf.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+	signoff run signoff/llrf.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/mutants
 
 coverage:
 	signoff run signoff/llrf.toml --only coverage --out $(BUILD)/signoff/coverage
@@ -24,6 +24,6 @@ coverage:
 early: $(BUILD)/llrf/6_global_place.odb
 	signoff run signoff/llrf.toml --early $(BUILD)/llrf/6_global_place.odb --out $(BUILD)/signoff/early
 
-ci: model-test bench ci-flow early
+ci: model-test mutants ci-flow early
 
 include flow/flow.mk

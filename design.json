@@ -71,6 +71,8 @@
   "bench": {
     "top": "llrf_tb",
     "files": [
+      "tb/llrf_ref_pkg.sv",
+      "tb/llrf_model_pkg.sv",
       "tb/llrf_tb.sv"
     ],
     "inc": [],
@@ -79,8 +81,19 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
-    ]
+      "+test=workload",
+      "+test=rx_clock",
+      "+test=resets +seed=1",
+      "+test=resets +seed=3",
+      "+test=crossings +seed=2",
+      "+test=shift_mode +seed=1",
+      "+test=collide",
+      "+test=short_turn",
+      "+test=events",
+      "+test=ahb",
+      "+test=scenario"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/llrf_model.py",

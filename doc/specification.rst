@@ -327,15 +327,15 @@ Each domain has its own active-low reset. The rule for every crossing is that a 
 
 ``rst_core_n`` is sampled by a two-flop synchronizer in ``clk_core`` that asserts and releases the core reset synchronously. The core reset acts from the second ``clk_core`` rising edge after ``rst_core_n`` falls to the second edge after it rises. The core logic therefore never sees a reset edge inside its setup window, and the transmit output flops, which are cleared synchronously, change only just after a ``clk_core`` edge. ``rst_core_n`` also enters a reset synchronizer in ``clk_rx``, ``hclk`` and ``clk_tmg`` each, asserted asynchronously and released after two edges of that clock. The minimum length covers two cycles of the slowest receive clock (25 ns each) for the release, an AHB transfer in flight, and sixteen core cycles.
 
-While the core is in reset, ``tx_valid`` and the other transmit outputs are 0, event pulses are dropped, samples are not taken, and an AHB access completes with an ERROR response and no effect. The bridge learns of the release through two synchronizers, so a transfer whose address phase is at one of the first six rising ``hclk`` edges after ``rst_core_n`` rises can still get ERROR. Every later transfer is performed. An AHB write that is in flight when ``rst_core_n`` falls gets an ERROR response and may or may not be written. Registers return to their reset values. The tables keep their contents.
+While the core is in reset, ``tx_valid`` and the other transmit outputs are 0, event pulses are dropped, samples are not taken, and an AHB access completes with an ERROR response and no effect. The bridge learns of the release through two synchronizers, so a transfer whose address phase is at one of the first six rising ``hclk`` edges after ``rst_core_n`` rises can still get ERROR. Every later transfer is performed. An AHB write that is in flight when ``rst_core_n`` falls gets an ERROR response and may or may not be written. Registers return to their reset values. The tables keep their contents. ``rst_core_n`` does not act on the capture flops or the sample pairing. After it rises alone, the first sample is written at the third rising ``clk_rx`` edge and carries no restart flag, because the core reset itself restarts the beam gate and the cavity sums.
 
-``rst_rx_n`` alone clears the capture flops through a reset synchronizer in ``clk_rx``. The first rising ``clk_rx`` edge after ``rst_rx_n`` or ``rst_core_n`` falls can still write the sample captured before it, and nothing later is written while the reset is low. The FIFO pointers are kept, so the words already written are read out as usual. The first sample after the release carries the restart flag, so the beam gate waits for the next marked sample and the cavity sums start afresh.
+``rst_rx_n`` alone clears the capture flops and the sample pairing through a reset synchronizer in ``clk_rx``. After it rises, the first sample is captured at the third rising ``clk_rx`` edge, or at the fourth when the release falls in the setup window of the first. The first rising ``clk_rx`` edge after ``rst_rx_n`` or ``rst_core_n`` falls can still write the sample captured before it, and nothing later is written while the reset is low. The FIFO pointers are kept, so the words already written are read out as usual. The first sample after the release carries the restart flag, so the beam gate waits for the next marked sample and the cavity sums start afresh.
 
 ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite requires, and is used without a synchronizer. It clears the address capture and the response logic at once, and a transfer in the first cycle after its release is taken. A request that was already passed to the core when ``hresetn`` fell is still performed, and the bridge issues no new request until it is acknowledged.
 
 ``rst_tmg_n`` alone stops the sampling of the event lines through a reset synchronizer in ``clk_tmg``. The toggles keep their state, so no false event is made. Events that arrive while it is low are lost.
 
-In the ``shift`` mode every reset synchronizer passes its reset pin straight through, selected by ``test_mode``, so that shifting a 0 through its flops never clears a domain.
+In the ``shift`` mode every reset synchronizer passes its reset pin straight through, selected by ``test_mode``, so that shifting a 0 through its flops never clears a domain. With ``test_mode`` at 1 the first sample after ``rst_rx_n`` rises is captured at the first or second rising ``clk_rx`` edge, and the first write after ``rst_core_n`` rises comes at the first or second edge. No other cycle timing of the function is specified with ``test_mode`` at 1.
 
 Modes and scan
 ==============

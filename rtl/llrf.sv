@@ -55,9 +55,10 @@ module llrf #(
       .rst_out_n (core_rst_n)
   );
 
+  // the core reset holds only the pointers, so capture and pairing run on through it
   reset_sync u_rx_capture_reset (
       .clk       (clk_rx),
-      .rst_n     (rst_rx_n & rst_core_n),
+      .rst_n     (rst_rx_n),
       .test_mode (test_mode),
       .rst_out_n (rx_capture_rst_n)
   );
