@@ -78,22 +78,31 @@ def facts_from_database(path):
             for shape in pin.getBoxes():
                 ports.append({"name": term.getName(), "layer": shape.getTechLayer().getName(), "box": box(shape)})
 
+    flop_count = sum(1 for inst in block.getInsts() if inst.getMaster().findMTerm("SCD") is not None)
     chains = []
     for term in block.getBTerms():
         if not term.getName().startswith("scan_in"):
             continue
-        length = 0
+        flops = []
         net = term.getNet()
-        while net is not None:
-            loads = [load for load in net.getITerms() if load.getMTerm().getName() == "SCD"]
+        end = None
+        while net is not None and len(flops) <= flop_count:
+            loads, outputs = scan_loads(net)
+            if len(loads) + len(outputs) > 1:
+                end = f"a fork at {net.getName()}"
+                break
+            if outputs:
+                end = outputs[0]
+                break
             if not loads:
                 break
-            length += 1
-            net = loads[0].getInst().findITerm("Q").getNet()
-        if length:
-            chains.append(length)
-    flops = sum(1 for inst in block.getInsts() if inst.getMaster().findMTerm("SCD") is not None)
-
+            inst = loads[0]
+            domain, falling = clock_of(inst)
+            flops.append({"name": inst.getName().replace("\\", ""), "domain": domain, "falling": falling,
+                          "first_stage": re.search(r"(^|\.)stage1(\$|$)", inst.getName()) is not None})
+            net = inst.findITerm("Q").getNet()
+        if flops:
+            chains.append({"port": term.getName(), "end": end, "flops": flops})
     row = block.getRows()[0].getSite()
     return {
         "die": box(block.getDieArea()),
@@ -102,8 +111,54 @@ def facts_from_database(path):
         "cell_area": cells,
         "macros": macros,
         "ports": ports,
-        "scan": {"flops": flops, "chains": chains},
+        "scan": {"flops": flop_count, "chains": chains},
     }
+
+
+def is_buffer(inst):
+    return re.search(r"__(clk)?buf_|__dlygate", inst.getMaster().getName()) is not None
+
+
+def scan_loads(net):
+    """The scan inputs and scan output ports that a net reaches, through buffers."""
+    loads, ports = [], []
+    nets = [net]
+    while nets:
+        net = nets.pop()
+        ports += [port.getName() for port in net.getBTerms() if port.getName().startswith("scan_out")]
+        for term in net.getITerms():
+            if term.isOutputSignal():
+                continue
+            inst = term.getInst()
+            if term.getMTerm().getName() == "SCD":
+                loads.append(inst)
+            elif is_buffer(inst) and (output := inst.findITerm("X")) is not None and output.getNet() is not None:
+                nets.append(output.getNet())
+    return loads, ports
+
+
+def clock_of(inst):
+    """The clock port of a flop, followed back through clock gates, buffers and inverters, and its edge."""
+    pin = inst.findITerm("CLK")
+    falling = pin is None
+    if falling:
+        pin = inst.findITerm("CLK_N")
+    net = pin.getNet()
+    for _ in range(64):
+        if net is None:
+            return None, falling
+        if net.getBTerms():
+            return net.getBTerms()[0].getName(), falling
+        drivers = [term.getInst() for term in net.getITerms() if term.isOutputSignal()]
+        if not drivers:
+            return None, falling
+        master = drivers[0].getMaster().getName()
+        if not re.search(r"__(clk)?(buf|inv|dlygate)|__s?dlclkp", master):
+            return None, falling
+        falling ^= "inv" in master
+        term = drivers[0].findITerm("CLK") or drivers[0].findITerm("A")
+        net = term.getNet()
+    return None, falling
 
 
 def matches(name, patterns):
@@ -260,20 +315,65 @@ def check(facts, settings, limits):
     if not chains:
         notes.append(f"scan: {facts['scan']['flops']} scan flops, no chain stitched yet, so chains are not judged")
     else:
-        longest = int(settings["scan_max_length"])
-        needed = math.ceil(facts["scan"]["flops"] / longest)
-        if max(chains) > longest:
-            failures.append(f"scan: a chain of {max(chains)} flops, over {longest}")
-        if len(chains) < needed:
-            failures.append(f"scan: {len(chains)} chains for {facts['scan']['flops']} flops, at least {needed} needed")
-        if sum(chains) != facts["scan"]["flops"]:
-            failures.append(f"scan: chains hold {sum(chains)} of {facts['scan']['flops']} scan flops")
+        failures += check_chains(chains, facts, settings)
+        lengths = sorted(len(chain["flops"]) for chain in chains)
+        notes.append(f"scan: {len(chains)} chains of {lengths[0]} to {lengths[-1]} flops")
     return failures, notes
+
+
+def check_chains(chains, facts, settings):
+    failures = []
+    longest = int(settings["scan_max_length"])
+    ports = {port["name"] for port in facts["ports"] if port["name"].startswith("scan_in")}
+    if len(chains) != len(ports):
+        failures.append(f"scan: {len(chains)} chains for {len(ports)} scan inputs")
+    if len(ports) < math.ceil(facts["scan"]["flops"] / longest):
+        failures.append(f"scan: {len(ports)} chains cannot hold {facts['scan']['flops']} flops at {longest} a chain")
+    names = [flop["name"] for chain in chains for flop in chain["flops"]]
+    if len(names) != facts["scan"]["flops"] or len(set(names)) != len(names):
+        failures.append(f"scan: chains hold {len(names)} flop places ({len(set(names))} distinct) for {facts['scan']['flops']} scan flops")
+    for chain in chains:
+        port = chain["port"]
+        flops = chain["flops"]
+        if len(flops) > longest:
+            failures.append(f"scan: {port} has {len(flops)} flops, over {longest}")
+        domains = {flop["domain"] for flop in flops}
+        if len(domains) != 1 or None in domains:
+            failures.append(f"scan: {port} runs through the clock domains {sorted(map(str, domains))}")
+        edges = [flop["falling"] for flop in flops]
+        if edges != sorted(edges, reverse=True):
+            failures.append(f"scan: {port} has a falling-edge flop after a rising-edge one")
+        if flops[-1]["first_stage"]:
+            failures.append(f"scan: {port} ends on the synchronizer first stage {flops[-1]['name']}")
+        if chain["end"] != port.replace("scan_in", "scan_out"):
+            failures.append(f"scan: {port} ends at {chain['end']}, not at its own scan output")
+    return failures
+
+
+def compare_chain_file(path, chains):
+    """The chain order written by the stitching stage, against the chains traced in the database."""
+    failures = []
+    listed = {}
+    for line in Path(path).read_text().splitlines():
+        port, domain, length, *names = line.split()
+        listed[port] = (domain, int(length), names)
+    traced = {chain["end"] or chain["port"]: chain for chain in chains}
+    if sorted(listed) != sorted(traced):
+        failures.append(f"{path}: lists {len(listed)} chains, the database has {len(traced)}")
+    for port, (domain, length, names) in listed.items():
+        chain = traced.get(port)
+        if chain is None:
+            continue
+        if length != len(names) or names != [flop["name"] for flop in chain["flops"]]:
+            failures.append(f"{path}: the order of {port} differs from the database")
+        if domain != chain["flops"][-1]["domain"]:
+            failures.append(f"{path}: {port} is listed in {domain}, traced in {chain['flops'][-1]['domain']}")
+    return failures
 
 
 def main():
     if len(sys.argv) < 2:
-        sys.exit("usage: check_floorplan.py DATABASE.odb|FACTS.json [--facts OUT.json]")
+        sys.exit("usage: check_floorplan.py DATABASE.odb|FACTS.json [--facts OUT.json] [--chains CHAINS.txt]")
     source = Path(sys.argv[1])
     if not source.exists():
         sys.exit(f"{source}: no such file")
@@ -283,6 +383,14 @@ def main():
     with open(ROOT / "signoff/llrf.limits.toml", "rb") as stream:
         limits = tomllib.load(stream)
     failures, notes = check(facts, flow_settings(), limits)
+    if "--chains" in sys.argv:
+        path = Path(sys.argv[sys.argv.index("--chains") + 1])
+        if not path.exists():
+            failures.append(f"{path}: no such file")
+        elif not facts["scan"]["chains"]:
+            failures.append(f"{path}: given, but the database has no stitched chain")
+        else:
+            failures += compare_chain_file(path, facts["scan"]["chains"])
     for note in notes:
         print(f"note: {note}")
     for failure in failures:

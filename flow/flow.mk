@@ -11,7 +11,9 @@ SRAM_SOURCES := $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/s
 STAGE_INPUTS := flow/setup.tcl flow/config.tcl constraints/*.sdc /opt/signoff/sdc.tcl $(FLOW_OUT)/views/*
 FLOW_ENV := BUILD=$(FLOW_OUT) THREADS=$(THREADS) DESIGN_JSON=$(DESIGN_JSON) CAV_ENGINES=$(CAV_ENGINES)
 
-.PHONY: flow synth scan floorplan taps pdn place repair detail-place timing-report image ci-flow check-floorplan check-floorplan-bad FORCE
+.PHONY: flow synth scan floorplan taps pdn place repair detail-place scan-stitch timing-report image ci-flow check-floorplan check-floorplan-bad FORCE
+.PHONY: check-scan scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad
+.PHONY: cts global-route route final routed-image
 
 flow: timing-report image
 
@@ -93,6 +95,55 @@ $(STAMPS)/detail-place: $(FLOW_OUT)/7_repair.odb FORCE
 $(FLOW_OUT)/8_detail_place.odb: $(STAMPS)/detail-place
 	$(call run_openroad,flow/detail_place.tcl,$(basename $@).log)
 
+# scan chains, stitched by location
+$(STAMPS)/scan-stitch: $(FLOW_OUT)/8_detail_place.odb FORCE
+	$(call stamp,sha256sum flow/scan_stitch.tcl $(STAGE_INPUTS) $(FLOW_OUT)/8_detail_place.odb)
+
+$(FLOW_OUT)/9_scan.odb: $(STAMPS)/scan-stitch
+	$(call run_openroad,flow/scan_stitch.tcl,$(basename $@).log)
+	sed -n '/^scan split/,/^scan links/p' $(basename $@).log
+
+# clock trees, from the scan chains once that stage exists
+CTS_INPUT := $(if $(wildcard flow/scan_stitch.tcl $(FLOW_OUT)/9_scan.odb),9_scan.odb,8_detail_place.odb)
+
+$(STAMPS)/cts: $(FLOW_OUT)/$(CTS_INPUT) FORCE
+	$(call stamp,sha256sum flow/cts.tcl flow/summary.tcl $(STAGE_INPUTS) $(FLOW_OUT)/$(CTS_INPUT))
+
+$(FLOW_OUT)/10_cts.odb: $(STAMPS)/cts
+	CTS_INPUT=$(CTS_INPUT) $(call run_openroad,flow/cts.tcl,$(basename $@).log)
+
+# global routing and antennas
+$(STAMPS)/global-route: $(FLOW_OUT)/10_cts.odb FORCE
+	$(call stamp,sha256sum flow/global_route.tcl flow/summary.tcl $(STAGE_INPUTS) $(FLOW_OUT)/10_cts.odb)
+
+$(FLOW_OUT)/11_global_route.odb: $(STAMPS)/global-route
+	$(call run_openroad,flow/global_route.tcl,$(basename $@).log)
+	grep -E 'GRT-0096|overflow' $(basename $@).log | tail -3
+
+# detailed routing
+$(STAMPS)/route: $(FLOW_OUT)/11_global_route.odb FORCE
+	$(call stamp,sha256sum flow/detail_route.tcl flow/summary.tcl $(STAGE_INPUTS) $(FLOW_OUT)/11_global_route.odb)
+
+$(FLOW_OUT)/12_route.odb: $(STAMPS)/route
+	$(call run_openroad,flow/detail_route.tcl,$(basename $@).log)
+
+# fill, netlist and gds
+$(STAMPS)/finish: $(FLOW_OUT)/12_route.odb FORCE
+	$(call stamp,sha256sum flow/finish.tcl flow/summary.tcl $(STAGE_INPUTS) $(FLOW_OUT)/12_route.odb)
+
+$(FLOW_OUT)/13_final.odb: $(STAMPS)/finish
+	$(call run_openroad,flow/finish.tcl,$(basename $@).log)
+
+$(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v $(FLOW_OUT)/final.gds: $(FLOW_OUT)/13_final.odb
+	test -s $@
+
+# routed layout picture
+$(FLOW_OUT)/routed.png: $(FLOW_OUT)/final.odb flow/routed_image.tcl
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER IMAGE=$(FLOW_OUT)/routed_full.png STAGE=final \
+	  $(call run_openroad,flow/routed_image.tcl,$(FLOW_OUT)/routed_image.log)
+	magick $(FLOW_OUT)/routed_full.png -resize 800x -colors 64 $@
+	test $$(stat -c %s $@) -lt 300000
+
 # timing at the slow corner, both modes
 $(STAMPS)/report: $(FLOW_OUT)/8_detail_place.odb FORCE
 	$(call stamp,sha256sum flow/report.tcl $(STAGE_INPUTS) $(FLOW_OUT)/8_detail_place.odb)
@@ -116,8 +167,14 @@ pdn: $(FLOW_OUT)/5_pdn.odb
 place: $(FLOW_OUT)/6_global_place.odb
 repair: $(FLOW_OUT)/7_repair.odb
 detail-place: $(FLOW_OUT)/8_detail_place.odb
+scan-stitch: $(FLOW_OUT)/9_scan.odb
 timing-report: $(FLOW_OUT)/reports/8_detail_place.func.txt $(FLOW_OUT)/reports/8_detail_place.shift.txt
 image: $(FLOW_OUT)/placed.png
+cts: $(FLOW_OUT)/10_cts.odb
+global-route: $(FLOW_OUT)/11_global_route.odb
+route: $(FLOW_OUT)/12_route.odb
+final: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.v
+routed-image: $(FLOW_OUT)/routed.png
 
 # continuous integration: synthesis through global placement, then the checks
 ci-flow: $(FLOW_OUT)/6_global_place.odb check-floorplan-bad
@@ -136,3 +193,21 @@ check-floorplan-bad:
 	else \
 	  echo "check_floorplan.py rejected tests/cases/floorplan_bad.json, as it must"; \
 	fi
+
+# scan chains against the plan
+check-scan: $(FLOW_OUT)/9_scan.odb
+	$(OPENROAD) -no_splash -exit -python flow/check_floorplan.py $< --chains $(FLOW_OUT)/scan_chains.txt
+
+# scan shift through every chain, and a run with one link cut, which must fail
+scan-shift: $(FLOW_OUT)/9_scan.odb
+	python3 flow/scan_shift.py --database $< --chains $(FLOW_OUT)/scan_chains.txt --work build/scan/shift
+
+scan-shift-bad: $(FLOW_OUT)/9_scan.odb
+	python3 flow/scan_shift.py --database $< --chains $(FLOW_OUT)/scan_chains.txt --work build/scan/shift-bad --cut-link
+
+# unknown outputs after the resets, and a run without rst_core_n, which must fail
+reset-xcheck: $(FLOW_OUT)/1_synth.v
+	python3 tests/reset_xcheck/run.py --netlist $< --work build/scan/reset_xcheck
+
+reset-xcheck-bad: $(FLOW_OUT)/1_synth.v
+	python3 tests/reset_xcheck/run.py --netlist $< --work build/scan/reset_xcheck-bad --core-reset-missing
