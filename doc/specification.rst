@@ -371,3 +371,30 @@ Power
 =====
 
 The grid uses met1 rails, met4 vertical straps and met5 horizontal straps. Signal routing uses met1 to met4 only. The met5 straps cross the SRAMs and connect to their met4 rings (``vccd1``, ``vssd1``). The block is fed at the ends of its met5 straps on the west and east edges, and the static drop on each rail must stay within 3% with 5 mW for each SRAM.
+
+Size
+====
+
+The first synthesis of the whole RTL (Yosys, ss Liberty, mapping for the 12 ns clock) gave these counts, with buffers, ties and clock gates and without the macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CAV_ENGINES``
+     - Cells
+     - Flip-flops
+     - Cell area (mm\ :sup:`2`)
+   * - 1
+     - 65,513
+     - 6,899
+     - 0.42
+   * - 2
+     - 78,988
+     - 7,460
+     - 0.49
+   * - 4
+     - 106,149
+     - 8,542
+     - 0.63
+
+One engine comes nearest the planned 38,000 cells, so ``CAV_ENGINES`` is 1 and each cavity lane is summed over four samples. Each engine costs about 13,500 cells. With scan flops the cell area is 0.468 mm\ :sup:`2`. Sized for 48% with a growth of a quarter for taps, trees and repair, and with 1.71 mm\ :sup:`2` of macros, the core is 2,826 by 1,692 um, and the placed block fills 47.1% of it. The outline is fixed at RTL freeze from the routed cell area.
