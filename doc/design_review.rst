@@ -22,7 +22,7 @@ The block plan was reviewed before design work from the requirements and the pla
      - One bunch in slot 0 with a window of 250 of 256 samples. The next window of slot 0 opens about 9 cycles after the last sample, before the write-back, so each update starts from a value two turns old.
      - Medium
      - The integrator is read at window close, and the loop forwards in-flight write-backs of the same slot.
-     - bench run ``test=collide`` (short turn against the model)
+     - bench run ``test=short_turn``, a turn shorter than the pipeline
    * - R3
      - Software clears ``integrator[5]`` while bunch 5 is in the pipeline, and the write-back overwrites the clear.
      - Medium
@@ -37,7 +37,7 @@ The block plan was reviewed before design work from the requirements and the pla
      - The unit estimate and the engine rule disagree on the number of cavity engines.
      - Low
      - ``CAV_ENGINES`` takes 1, 2 or 4 and is set from the first synthesis count.
-     - first synthesis run in ``runs/``
+     - the first synthesis record in ``runs/``, with the count for 1, 2 and 4 engines
    * - R6
      - After an odd number of events, a reset of one side of an event synchronizer clears the toggle and the other side makes a false pulse.
      - High
@@ -52,12 +52,12 @@ The block plan was reviewed before design work from the requirements and the pla
      - The second flop of a reset synchronizer is on a scan chain, and shifting a 0 through it clears the domain being shifted.
      - High
      - In ``shift`` every reset synchronizer passes its pin through, selected by ``test_mode``.
-     - the project's scan shift simulation through every chain
+     - ``make scan-shift`` through all 16 chains, and bench run ``test=shift_mode``
    * - R9
      - ``rst_core_n`` falls 5 ns after a ``clk_core`` edge and clears the transmit flops inside the receiver's window.
      - Medium
      - The core reset is synchronous to ``clk_core`` and the transmit flops are cleared synchronously.
-     - bench run ``test=resets``, reset at several phases of ``clk_core``
+     - bench run ``test=crossings``, ``rst_core_n`` at six phases of ``clk_core``
    * - R10
      - A 20 ns scan input delay misses the falling-edge chain head at 25 MHz.
      - High
@@ -82,7 +82,7 @@ The block plan was reviewed before design work from the requirements and the pla
      - ``rst_core_n`` falls 0.1 ns before a ``clk_core`` edge, and an asynchronously asserted core reset clears some transmit bits while ``tx_valid`` stays 1.
      - High
      - The core reset is asserted as well as released synchronously. The bridge's held address and data have no reset, and crossing state is cleared only by the core reset.
-     - bench run ``test=resets``, reset at several phases
+     - bench run ``test=crossings``, ``rst_core_n`` at six phases and in each cycle of a bus write
    * - S2
      - A transfer in the first cycle after ``hresetn`` release meets a slave still held by its reset synchronizer and is lost with an OKAY response.
      - High
@@ -97,4 +97,4 @@ The block plan was reviewed before design work from the requirements and the pla
      - A 0.5 s segment with a 16.16 increment lands 313 units short and jumps 1.7 degrees in one cycle.
      - Medium
      - An increment scale field of two bits adds 0, 4, 8 or 12 fraction bits, with 44-bit accumulators.
-     - the model's segment vectors, checked by every bench run
+     - the model's segment vectors with the 0.5 s example, checked at the start of every bench run
