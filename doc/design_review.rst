@@ -42,7 +42,7 @@ The block plan was reviewed before design work from the requirements and the pla
      - After an odd number of events, a reset of one side of an event synchronizer clears the toggle and the other side makes a false pulse.
      - High
      - The toggles are cleared only by the core reset, which also clears the core side. ``rst_tmg_n`` alone only stops the sampling.
-     - bench run ``test=resets``, each reset alone after odd and even event counts
+     - bench run ``test=events``, each reset alone after odd and even event counts
    * - R7
      - ``rst_rx_n`` alone clears the write pointer while the read pointer stays, and the core reads stale words.
      - High

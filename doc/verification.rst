@@ -68,4 +68,5 @@ Known gaps
 * The saturation of the beam sample counter is not reached (one branch). It needs 65,535 samples without a marker, and no legal window table can tell it from a wrap.
 * After a functional release of ``rst_rx_n`` or ``rst_core_n``, the testbench also accepts a capture or write one ``clk_rx`` edge earlier than the specification gives.
 * Extra mutant draws (seeds 2 to 4) pass, but leave survivors that look equivalent: resets removed from flops whose inputs are already cleared, one extra cycle of hold on an AHB table write, and logic that matters only when a FIFO is full.
+* In ``test=collide`` the AHB integrator write lands in a chosen cycle of the bunch's flight only for cycles 4 to 12, 17 and 18. Cycles 1 to 3 and 13 to 16 are reached within ranges whose exact cycle the bus crossing decides, and the testbench checks them against every allowed history.
 * Gate-level simulation, equivalence and the clock-domain crossing check of ``signoff`` have not been run yet.
