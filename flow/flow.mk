@@ -211,3 +211,48 @@ reset-xcheck: $(FLOW_OUT)/1_synth.v
 
 reset-xcheck-bad: $(FLOW_OUT)/1_synth.v
 	python3 tests/reset_xcheck/run.py --netlist $< --work build/scan/reset_xcheck-bad --core-reset-missing
+
+# clock and lane skew at both corners, and a run with every budget cut to 1 ps, which must fail
+SKEW_DB ?= $(FLOW_OUT)/10_cts.odb
+SKEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
+SKEW_BUDGET_NAMES := rx_insertion rx_lane_spread rx_total_spread tx_lane_spread tx_to_inverter core_insertion core_skew
+
+.PHONY: skew-report skew-report-bad utilization utilization-bad
+
+skew-report: $(SKEW_DB) $(FLOW_OUT)/views/done
+	@status=0; \
+	for corner in $(SKEW_CORNERS); do \
+	  log=$(FLOW_OUT)/skew_$$corner.log; \
+	  CORNER=$$corner DB=$< $(FLOW_ENV) $(OPENROAD) -no_init -exit flow/skew_report.tcl > $$log 2>&1 || status=1; \
+	  if grep -q '^report: ' $$log; then sed -n '/^receive lane centres/,$$p' $(FLOW_OUT)/reports/skew.$$corner.txt; \
+	  else tail -20 $$log; status=1; fi; \
+	done; \
+	exit $$status
+
+skew-report-bad: $(SKEW_DB) $(FLOW_OUT)/views/done
+	@mkdir -p build/skew
+	@if CORNER=ff_n40C_1v95 DB=$< SKEW_BUDGETS="$(foreach name,$(SKEW_BUDGET_NAMES),$(name) 0.001)" \
+	    REPORT=build/skew/skew_bad.txt $(FLOW_ENV) $(OPENROAD) -no_init -exit flow/skew_report.tcl > build/skew/skew_bad.log 2>&1; then \
+	  echo "skew_report.tcl passed with every budget at 1 ps"; exit 1; \
+	fi
+	@for name in $(SKEW_BUDGET_NAMES); do \
+	  grep -q "^skew budget missed: $$name " build/skew/skew_bad.log || { echo "no failure of $$name"; tail -20 build/skew/skew_bad.log; exit 1; }; \
+	done
+	@echo "skew_report.tcl missed all $(words $(SKEW_BUDGET_NAMES)) budgets at 1 ps, as it must"
+
+# utilization of the routed cells, and a core stretched by half, which must fail
+utilization: $(SKEW_DB)
+	DB=$< BUILD=$(FLOW_OUT) $(OPENROAD) -no_init -exit flow/utilization.tcl
+
+utilization-bad: $(SKEW_DB)
+	@mkdir -p build/skew
+	@printf '%s\n' 'read_db $<' 'set core [[ord::get_db_block] getCoreArea]' \
+	  '[ord::get_db_block] setCoreArea [odb::new_Rect [$$core xMin] [$$core yMin] [$$core xMax] [expr {[$$core yMax] + [$$core dy] / 2}]]' \
+	  'write_db build/skew/stretched_core.odb' > build/skew/stretched_core.tcl
+	$(OPENROAD) -no_init -exit build/skew/stretched_core.tcl > build/skew/stretched_core.log 2>&1 || { tail -20 build/skew/stretched_core.log; exit 1; }
+	@if DB=build/skew/stretched_core.odb REPORT=build/skew/utilization_bad.txt $(OPENROAD) -no_init -exit flow/utilization.tcl > build/skew/utilization_bad.log 2>&1; then \
+	  cat build/skew/utilization_bad.log; echo "utilization.tcl passed a core stretched by half"; exit 1; \
+	fi
+	@grep -q '^utilization .* FAIL$$' build/skew/utilization_bad.log || { tail -20 build/skew/utilization_bad.log; exit 1; }
+	@grep '^utilization ' build/skew/utilization_bad.log
+	@echo "utilization.tcl rejected a core stretched by half, as it must"
