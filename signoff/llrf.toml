@@ -67,3 +67,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the scan ports stand in the RTL with the outputs tied low"
+
+[[allow]]
+what = "unread_input"
+names = ["rx_mark[1]", "rx_mark[2]", "rx_mark[3]", "rx_mark[4]"]
+reason = "only the beam lane's revolution marker is used; the cavity lanes' markers are captured by the pin timing budget alone and ignored"
