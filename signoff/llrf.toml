@@ -71,4 +71,4 @@ reason = "scan chains are stitched after placement; the scan ports stand in the 
 [[allow]]
 what = "unread_input"
 names = ["rx_mark[1]", "rx_mark[2]", "rx_mark[3]", "rx_mark[4]"]
-reason = "only the beam lane's revolution marker is used; the cavity lanes' markers are captured by the pin timing budget alone and ignored"
+reason = "the revolution marker is used on the beam lane only, and the markers of the cavity lanes 1 to 4 are ignored by specification"
