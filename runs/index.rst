@@ -43,3 +43,12 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - not run
      - not run
      - 0.47
+   * - clock trees and global route (clock_tree_and_routing.rst)
+     - 27baf7a, with the receive reset change
+     - global route
+     - -1.312
+     - -229.8
+     - +0.031
+     - 48 cells
+     - not run
+     - 0.54
