@@ -44,7 +44,7 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - not run
      - 0.47
    * - clock trees and global route (clock_tree_and_routing.rst)
-     - 27baf7a, with the receive reset change
+     - de67eb8
      - global route
      - -1.312
      - -229.8
