@@ -51,7 +51,7 @@ Timing repair on global-route parasitics was left out, because ``repair_design``
 
 The clk_tx figures of the two-corner session (-2.1 ns setup, -0.5 ns hold) time slow data against a fast-corner strobe and are not real. A one-corner check of ``10_cts.odb`` gives +0.351 ns setup at ss and +1.98 ns hold at ff.
 
-Detailed routing was started on this database against the rule that it waits for timing, to see the router's convergence. Its first pass ended with 0 violations after six iterations (3.14 m of wire, 507,495 vias, 17.5 minutes). Seven antenna violations remained, and the repair and re-route were still running when this record was written.
+Detailed routing was started on this database against the rule that it waits for timing, to see the router's convergence. Its first pass ended with 0 violations after six iterations (3.14 m of wire, 507,495 vias, 17.5 minutes). Seven antenna violations remained. The diode repair and re-route that followed were stopped at 40% of an iteration with 5,044 violations, so no routed database exists yet.
 
 Next
 ====
