@@ -1413,7 +1413,7 @@ module llrf_tb;
   endtask
 
 
-  // configuration helpers
+  // configuration tasks
 
   task automatic write_window(input int slot, input int first, input int last);
     window_first[slot] = first;
