@@ -398,3 +398,8 @@ The first synthesis of the whole RTL (Yosys, ss Liberty, mapping for the 12 ns c
      - 0.63
 
 One engine comes nearest the planned 38,000 cells, so ``CAV_ENGINES`` is 1 and each cavity lane is summed over four samples. Each engine costs about 13,500 cells. With scan flops the cell area is 0.468 mm\ :sup:`2`. Sized for 48% with a growth of a quarter for taps, trees and repair, and with 1.71 mm\ :sup:`2` of macros, the core is 2,826 by 1,692 um, and the placed block fills 47.1% of it. The outline is fixed at RTL freeze from the routed cell area.
+
+RTL freeze
+==========
+
+The RTL under ``rtl/`` is frozen at revision de67eb8, the RTL of the first full layout. From the freeze on, an RTL change needs a reason from a timing, sign-off or skew report, a review finding or a failing test, and its commit names that reason. The outline stays as sized from the synthesized area: a die of 2,845.90 by 1,729.04 um with the core from (10.12, 10.88) to (2,835.90, 1,719.04) um.

@@ -18,6 +18,7 @@ set core_margin 10.0
 set macro_channel 60.0
 set macro_grid_pitch 6.9
 set macro_grid_offset 0.8
+set macro_pin_edge_depth 3.4
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
 set macro_halo 5.0
@@ -38,11 +39,17 @@ set place_density 0.50
 set slew_margin 20
 set cap_margin 20
 set setup_margin 0.0
+set cts_setup_margin 0.2
+set cts_hold_margin 0.05
+set grt_hold_margin 0.03
 
 # routing
 set min_routing_layer met1
 set max_routing_layer met4
 set min_clock_routing_layer met3
+
+# clock trees
+set rx_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
 
 # scan
 set scan_max_length 600

@@ -81,7 +81,25 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none 
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -root_buf sky130_fd_sc_hd__clkbuf_16
 
-# each SRAM clock joins the leaf net of the nearest ungated register
+# The tree builder splits the register sinks from the clock gates with a buffer of
+# its own, which drives only the register tree's root and adds 0.41 ns at ss. The
+# register root is put on the clock gates' net instead.
+set split [$block findInst clkbuf_regs_0_clk_core]
+if {$split eq "NULL"} {
+  error "no clkbuf_regs_0_clk_core: the tree builder named its split buffer otherwise"
+}
+set split_in [[$split findITerm A] getNet]
+foreach term [[[$split findITerm X] getNet] getITerms] {
+  if {[$term isInputSignal]} {
+    $term disconnect
+    $term connect $split_in
+  }
+}
+odb::dbInst_destroy $split
+
+# each SRAM clock joins the leaf net of the nearest ungated register. A leaf buffer of
+# its own for each pin, on the parent net, was tried on the first placement and came
+# out later (4.8 ns at ss against 4.1), since several pins face the core's edge.
 proc on_trunk {net} {
   while {$net ne "NULL" && [$net getName] ne "clk_core_buffered"} {
     set driver [$net getFirstOutput]
@@ -172,6 +190,47 @@ foreach group {0 1 2 3} {
 puts "transmit sub-tree on [$trunk getName], inverter on lane $inverter_lane"
 detailed_placement
 
+# receive data delays
+# The capture flops see clk_rx through its tree, so the data window at their D pins
+# opened 3.5 ns and closed 0.8 ns around the clock at ss, its centre 1.3 ns early
+# (0.6 ns at ff). One delay cell behind each read input's port buffer moves the centre
+# to within about 0.3 ns of the clock at both corners.
+set delay_master [[ord::get_db] findMaster $rx_delay_cell]
+set delayed 0
+foreach port [get_ports {rx_iq* rx_mark*}] {
+  set term [$block findBTerm [get_full_name $port]]
+  set port_loads [[$term getNet] getITerms]
+  if {[llength $port_loads] == 0} continue
+  if {[llength $port_loads] != 1} {
+    error "[$term getName] drives [llength $port_loads] pins, not its port buffer alone"
+  }
+  set buffer [[lindex $port_loads 0] getInst]
+  set net [[$buffer findITerm X] getNet]
+  set loads {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads $load
+    }
+  }
+  if {[llength $loads] == 0} continue
+  set name [string map {[ _ ] ""} [$term getName]]_delay
+  set delay [odb::dbInst_create $block $delay_master $name]
+  set delayed_net [odb::dbNet_create $block ${name}_out]
+  foreach load $loads {
+    $load disconnect
+    $load connect $delayed_net
+  }
+  [$delay findITerm A] connect $net
+  [$delay findITerm X] connect $delayed_net
+  $delay setLocation {*}[$buffer getLocation]
+  $delay setPlacementStatus PLACED
+  set_dont_touch [get_cells [$delay getName]]
+  incr delayed
+}
+puts "receive data delayed on $delayed inputs by $rx_delay_cell"
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
 # repair with port budgets taken from the built tree
 set clock_tree_built 1
 constrain $func_sdc
@@ -180,10 +239,9 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-set hold_margin 0.05
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin
 
 detailed_placement
 optimize_mirroring

@@ -4,6 +4,17 @@ source $flow/summary.tcl
 set clock_tree_built 1
 open_stage 11_global_route.odb
 
+# detailed routing starts only from a global route without overflow
+set stream [open $build/reports/11_overflow.txt]
+set text [read $stream]
+close $stream
+if {![regexp {after repair: (\d+) cells, overflow (\d+)} $text -> cells overflow]} {
+  error "$build/reports/11_overflow.txt: no overflow figure"
+}
+if {$overflow > 0} {
+  error "global route left $overflow overflow in $cells cells; detailed routing not started"
+}
+
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set route_options [list -output_drc $build/reports/12_route_drc.rpt -verbose 1]
 detailed_route {*}$route_options

@@ -118,8 +118,17 @@ proc place_macro_at {inst orient x y} {
 }
 
 # north row: gate windows with port 1 down to the band, port 0 under the north channel
+# The global router's cells are 6.9 um square from the die origin. With this top edge
+# 0.8 um above a cell boundary, the port-0 pins sat in a 0.8 um sliver whose cell had
+# no vertical capacity, and 48 cells overflowed. The south SRAMs, whose pin edges lie
+# 3.4 um inside a cell, routed clean, so this pin edge is put 3.4 um inside a cell too.
+proc cell_edge_down {y depth} {
+  set start [expr {$y - $::grid_pitch + 1}]
+  set edge [expr {(($start - $depth + $::grid_pitch - 1) / $::grid_pitch) * $::grid_pitch + $depth}]
+  return $edge
+}
 set x [expr {$core_x0 + $channel}]
-set top [grid_down [expr {$core_y1 - $channel}]]
+set top [cell_edge_down [expr {$core_y1 - $channel}] [dbu $macro_pin_edge_depth]]
 place_macro_at $slot(window) MX $x [expr {$top - $slot_height}]
 
 # north row: breakpoint tables 0 and 1 with port 0 down to the band

@@ -14,34 +14,59 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
-# The gate-window SRAM's port 0 pins lie in the row of routing cells that straddles its
-# north edge, and the router maps several of them into the row below, inside the macro.
-# The edges into that row have no vertical capacity, so each such pin counts as overflow
-# (about 50 cells of 1 or 2) that the detailed router does not see. Global routing is
-# therefore allowed to finish with congestion, and the report is checked instead.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+file delete $build/reports/11_congestion.rpt $build/reports/11_congestion_repair.rpt
 pin_access
 global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $build/reports/11_congestion.rpt
 
-# overflow anywhere but along that edge stops the run
-proc check_congestion {report} {
-  set window [[[ord::get_db_block] findInst u_tables.u_window_ram.u_sram] getBBox]
-  set edge [um [$window yMax]]
+# overflow is counted from the router's report; the stage goes on so that the
+# database can be read, and the count stands in the summary and stops detailed routing
+proc overflow_count {report} {
+  if {![file exists $report]} {
+    return {0 0}
+  }
   set stream [open $report]
   set text [read $stream]
   close $stream
   set count 0
-  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-    if {$y1 < $edge - 10.0 || $y0 > $edge + 10.0 || $x1 < [um [$window xMin]] || $x0 > [um [$window xMax]]} {
-      error "$report: overflow at ($x0, $y0) - ($x1, $y1), away from the gate-window SRAM's north edge"
-    }
-    incr count
+  foreach {match amount} [regexp -all -inline {overflow:(\d+)} $text] {
+    incr count $amount
   }
-  puts "global route: $count overflowing cells, all at the gate-window SRAM's north edge"
+  set cells [llength [regexp -all -inline {bbox = } $text]]
+  if {$cells > 0 && $count == 0} {
+    error "$report: $cells congested cells but no overflow figure read"
+  }
+  return [list $cells $count]
 }
-check_congestion $build/reports/11_congestion.rpt
+lassign [overflow_count $build/reports/11_congestion.rpt] cells overflow
+puts "global route: $cells overflowing routing cells, total overflow $overflow"
 
-# timing on routed parasitics, before antenna diodes
+# timing repair on global-route parasitics
+# Routed wires are longer than the placement estimate (-1.3 ns at clk_core in the first
+# run), so setup and hold are repaired here, and the moved cells routed again.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+# With both corners in one session the forwarded clk_tx takes its slow latency at the
+# fast corner too, so the transmit outputs show about -2 ns of setup and -0.3 ns of hold
+# that one corner at a time does not (+0.35 ns and +1.98 ns on the first tree). Repair
+# here would add delay to them; they are left out of this session's repair only, and
+# are timed one corner at a time by the sign-off.
+set_false_path -to [get_ports {tx_amp* tx_phase* tx_valid*}]
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $grt_hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/11_congestion_repair.rpt
+# the transmit outputs are timed again from here on
+reset_path -to [get_ports {tx_amp* tx_phase* tx_valid*}]
+lassign [overflow_count $build/reports/11_congestion_repair.rpt] repair_cells repair_overflow
+puts "global route after repair: $repair_cells overflowing routing cells, total overflow $repair_overflow"
+set stream [open $build/reports/11_overflow.txt w]
+puts $stream "first pass: $cells cells, overflow $overflow"
+puts $stream "after repair: $repair_cells cells, overflow $repair_overflow"
+close $stream
+
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

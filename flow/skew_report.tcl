@@ -55,10 +55,11 @@ read_db $database
 
 # parasitics
 # The signoff extraction is of the finished layout, so it is used only for that database.
-set spef_files [glob -nocomplain $build/$stage.$corner.spef $build/$stage.spef]
+set spef_files {}
 if {$stage in {final 13_final}} {
-  lappend spef_files {*}[lsort [glob -nocomplain build/signoff/*/parasitics/$corner.spef]]
+  set spef_files [lsort [glob -nocomplain build/signoff/*/parasitics/$corner.spef]]
 }
+lappend spef_files {*}[glob -nocomplain $build/$stage.$corner.spef $build/$stage.spef]
 if {[llength $spef_files] > 0} {
   set spef [lindex $spef_files 0]
   read_spef $spef
