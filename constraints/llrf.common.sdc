@@ -18,6 +18,38 @@ set_max_transition 1.5 [current_design]
 
 source /opt/signoff/sdc.tcl
 
+# scan ports by domain
+# The flow gives the scan ports to the domains in a fixed order, west to east (its
+# scan_port_domains): chains 0 to 2 in clk_rx, 3 to 13 in clk_core, 14 in hclk and 15
+# in clk_tmg. Each port is timed against its chain's clock.
+proc scan_ports {first last} {
+  set names {}
+  for {set index $first} {$index <= $last} {incr index} {
+    lappend names "scan_in\[$index\]" "scan_out\[$index\]"
+  }
+  return $names
+}
+set scan_port_groups [list clk_rx [scan_ports 0 2] clk_core [scan_ports 3 13] hclk [scan_ports 14 14] \
+  clk_tmg [scan_ports 15 15]]
+
+# input and output delays for ports against the mean clock arrival at the registers
+proc port_budget {clock names max min} {
+  set outside [at_mean_arrival $clock]
+  set inputs {}
+  set outputs {}
+  foreach port [get_ports $names] {
+    if {[get_property $port direction] eq "input"} {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
+    }
+  }
+  set_input_delay {*}$outside -max $max $inputs
+  set_input_delay {*}$outside -min $min $inputs
+  set_output_delay {*}$outside -max $max $outputs
+  set_output_delay {*}$outside -min $min $outputs
+}
+
 # forwarded clock
 # clk_tx carries a clock and no data, so no path ends there; this delay only
 # marks the port as constrained

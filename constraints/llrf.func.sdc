@@ -48,3 +48,11 @@ set_output_delay {*}$outside -min 0.0 $ahb_outputs
 set outside [at_mean_arrival clk_tmg]
 set_input_delay {*}$outside -max 7.0 [get_ports evt_pulse*]
 set_input_delay {*}$outside -min 0.0 [get_ports evt_pulse*]
+
+# scan ports
+# The chains do not shift in functional operation, but each scan output still follows
+# its chain's last flop, so every scan port is timed against its chain's clock, with
+# 2 ns outside the block.
+foreach {clock names} $scan_port_groups {
+  port_budget $clock $names 2.0 0.0
+}

@@ -20,11 +20,16 @@ set_case_analysis 1 [get_ports scan_en]
 source constraints/llrf.common.sdc
 
 # ports
-# the tester drives and strobes every pin against clk_core while the chains shift
-set outside [at_mean_arrival clk_core]
-set inputs [get_ports {scan_in* rx_iq* rx_mark* hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready evt_pulse*}]
-set outputs [get_ports {scan_out* tx_amp* tx_phase* tx_valid* ahb_hrdata* ahb_hreadyout ahb_hresp}]
-set_input_delay {*}$outside -max 10.0 $inputs
-set_input_delay {*}$outside -min 0.0 $inputs
-set_output_delay {*}$outside -max 10.0 $outputs
-set_output_delay {*}$outside -min 0.0 $outputs
+# The tester drives and strobes each pin against the clock of the logic behind it. The
+# scan ports go to the domains in a fixed order, west to east, as the flow's
+# scan_port_domains gives them: chains 0 to 2 in clk_rx, 3 to 13 in clk_core, 14 in hclk
+# and 15 in clk_tmg.
+set functional_ports {
+  clk_core {tx_amp* tx_phase* tx_valid*}
+  clk_rx {rx_iq* rx_mark*}
+  hclk {hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready ahb_hrdata* ahb_hreadyout ahb_hresp}
+  clk_tmg {evt_pulse*}
+}
+foreach {clock names} $functional_ports {
+  port_budget $clock [concat [dict get $scan_port_groups $clock] $names] 10.0 0.0
+}

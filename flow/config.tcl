@@ -49,7 +49,10 @@ set max_routing_layer met4
 set min_clock_routing_layer met3
 
 # clock trees
-set rx_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
+# about 1.04 + 1.04 + 0.40 ns at ss and 0.37 + 0.37 + 0.13 ns at ff
+set rx_delay_cells {sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd2_1}
 
 # scan
 set scan_max_length 600
+# scan ports by domain, west to east: the shift-mode constraints name the same ranges
+set scan_port_domains {clk_rx 3 clk_core 11 hclk 1 clk_tmg 1}

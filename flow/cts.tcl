@@ -27,6 +27,20 @@ foreach port {clk_core clk_rx hclk clk_tmg} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
+# clock gates
+# Each gate drives its own sub-tree of 32 to 34 flops. The smallest gate took 0.48 ns with
+# 0.30 ns of slew into that sub-tree at ss, and the tree builder padded the ungated
+# registers to match, so the gates are taken four times as strong.
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_1"} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts "clock gates: $gates taken as sky130_fd_sc_hd__sdlclkp_4"
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 set core_net [$block findNet clk_core_buffered]
@@ -174,28 +188,37 @@ if {$best eq ""} {
   error "no leaf buffer of the clk_core tree found"
 }
 set trunk [[[lindex $best 1] findITerm A] getNet]
-set inverter_lane ""
+# Each lane's 33 flops are split by height between two buffers: one buffer for all of
+# them gave 179 ps of clock slew at typical, over the 150 ps that sign-off allows.
+proc flop_y {inst} {
+  return [lindex [$inst getLocation] 1]
+}
+set inverter_half ""
 foreach group {0 1 2 3} {
-  lassign [centre $lane_flops($group)] x y
-  set lane_net($group) [add_buffer tx_lane_clock_$group $trunk [expr {$x - [dbu 20.0]}] $y]
-  foreach inst $lane_flops($group) {
-    [$inst findITerm CLK] connect $lane_net($group)
-  }
-  if {$inverter_lane eq "" || abs($y - $inverter_y) < $inverter_lane_distance} {
-    set inverter_lane $group
-    set inverter_lane_distance [expr {abs($y - $inverter_y)}]
+  set sorted [lsort -command {apply {{a b} {expr {[flop_y $a] - [flop_y $b]}}}} $lane_flops($group)]
+  set middle [expr {[llength $sorted] / 2}]
+  foreach half {0 1} flops [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]] {
+    lassign [centre $flops] x y
+    set name tx_lane_clock_${group}_$half
+    set lane_net($name) [add_buffer $name $trunk [expr {$x - [dbu 20.0]}] $y]
+    foreach inst $flops {
+      [$inst findITerm CLK] connect $lane_net($name)
+    }
+    if {$inverter_half eq "" || abs($y - $inverter_y) < $inverter_distance} {
+      set inverter_half $name
+      set inverter_distance [expr {abs($y - $inverter_y)}]
+    }
   }
 }
-[$inverter findITerm A] connect $lane_net($inverter_lane)
-puts "transmit sub-tree on [$trunk getName], inverter on lane $inverter_lane"
+[$inverter findITerm A] connect $lane_net($inverter_half)
+puts "transmit sub-tree on [$trunk getName], inverter on $inverter_half"
 detailed_placement
 
 # receive data delays
 # The capture flops see clk_rx through its tree, so the data window at their D pins
-# opened 3.5 ns and closed 0.8 ns around the clock at ss, its centre 1.3 ns early
-# (0.6 ns at ff). One delay cell behind each read input's port buffer moves the centre
-# to within about 0.3 ns of the clock at both corners.
-set delay_master [[ord::get_db] findMaster $rx_delay_cell]
+# has its centre 1.3 to 1.6 ns before the clock at ss (0.6 to 0.7 ns at ff), and hold
+# repair would only add what hold needs. A chain of delay cells behind each read input's
+# port buffer (rx_delay_cells in config.tcl) moves the centre to the clock at both corners.
 set delayed 0
 foreach port [get_ports {rx_iq* rx_mark*}] {
   set term [$block findBTerm [get_full_name $port]]
@@ -213,21 +236,28 @@ foreach port [get_ports {rx_iq* rx_mark*}] {
     }
   }
   if {[llength $loads] == 0} continue
-  set name [string map {[ _ ] ""} [$term getName]]_delay
-  set delay [odb::dbInst_create $block $delay_master $name]
-  set delayed_net [odb::dbNet_create $block ${name}_out]
   foreach load $loads {
     $load disconnect
-    $load connect $delayed_net
   }
-  [$delay findITerm A] connect $net
-  [$delay findITerm X] connect $delayed_net
-  $delay setLocation {*}[$buffer getLocation]
-  $delay setPlacementStatus PLACED
-  set_dont_touch [get_cells [$delay getName]]
+  set base [string map {[ _ ] ""} [$term getName]]_delay
+  set stage 0
+  foreach cell $rx_delay_cells {
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${base}_$stage]
+    set delayed_net [odb::dbNet_create $block ${base}_${stage}_out]
+    [$delay findITerm A] connect $net
+    [$delay findITerm X] connect $delayed_net
+    $delay setLocation {*}[$buffer getLocation]
+    $delay setPlacementStatus PLACED
+    set_dont_touch [get_cells [$delay getName]]
+    set net $delayed_net
+    incr stage
+  }
+  foreach load $loads {
+    $load connect $net
+  }
   incr delayed
 }
-puts "receive data delayed on $delayed inputs by $rx_delay_cell"
+puts "receive data delayed on $delayed inputs by $rx_delay_cells"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
@@ -268,7 +298,7 @@ set latency [sink_latencies]
 set stream [open $build/reports/10_cts.txt a]
 puts $stream "transmit lane  corner  branch (ns)  flops min / max (ns)  spread (ns)  worst to inverter (ns)"
 foreach corner {ss ff} {
-  set branch [arrival tx_lane_clock_0/A $corner]
+  set branch [arrival tx_lane_clock_0_0/A $corner]
   set inverter_time [arrival u_clk_tx_inv.u_cell/A $corner]
   foreach group {0 1 2 3} {
     set times [lmap inst $lane_flops($group) {

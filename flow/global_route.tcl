@@ -41,9 +41,10 @@ proc overflow_count {report} {
 lassign [overflow_count $build/reports/11_congestion.rpt] cells overflow
 puts "global route: $cells overflowing routing cells, total overflow $overflow"
 
-# timing repair on global-route parasitics
+# repair on global-route parasitics
 # Routed wires are longer than the placement estimate (-1.3 ns at clk_core in the first
-# run), so setup and hold are repaired here, and the moved cells routed again.
+# run, and slews up to 2.2 ns), so slew, load, setup and hold are repaired here, and the
+# moved cells routed again.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -54,12 +55,13 @@ report_worst_slack -min
 # are timed one corner at a time by the sign-off.
 set_false_path -to [get_ports {tx_amp* tx_phase* tx_valid*}]
 global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $grt_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/11_congestion_repair.rpt
 # the transmit outputs are timed again from here on
-reset_path -to [get_ports {tx_amp* tx_phase* tx_valid*}]
+unset_path_exceptions -to [get_ports {tx_amp* tx_phase* tx_valid*}]
 lassign [overflow_count $build/reports/11_congestion_repair.rpt] repair_cells repair_overflow
 puts "global route after repair: $repair_cells overflowing routing cells, total overflow $repair_overflow"
 set stream [open $build/reports/11_overflow.txt w]

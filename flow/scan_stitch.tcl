@@ -148,9 +148,27 @@ foreach domain $domains {
   }
 }
 
+# ports by domain
+# The shift-mode constraints time each scan port against its chain's clock, so the ports
+# go to the domains in a fixed order, west to east (scan_port_domains in config.tcl), and
+# within a domain the strips take its ports west to east.
+set ordered {}
+set port_position 0
+foreach {domain count} $scan_port_domains {
+  set strips [lsearch -all -inline -index 1 $groups $domain]
+  if {[llength $strips] != $count} {
+    error "$domain has [llength $strips] chains, and scan_port_domains gives it $count"
+  }
+  lappend ordered {*}[lsort -real -index 0 $strips]
+  incr port_position $count
+}
+if {$port_position != [llength $ports] || [llength $ordered] != [llength $groups]} {
+  error "scan_port_domains names $port_position ports for [llength $groups] chains and [llength $ports] ports"
+}
+
 # negative-edge flops first, and no chain ends on a synchronizer's first stage
 set chains {}
-foreach group [lsort -real -index 0 $groups] index $ports {
+foreach group $ordered index $ports {
   lassign $group x domain strip
   set falling [serpentine [lsearch -all -inline -index 1 $strip 1] $band]
   set rising [serpentine [lsearch -all -inline -index 1 $strip 0] $band]
@@ -176,8 +194,21 @@ set wire 0
 set longest 0
 foreach chain $chains {
   lassign $chain index domain order
-  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set port_net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set from [[lindex [[$block findBTerm "scan_in\[$index\]"] getBPins] 0] getBBox]
+  if {[llength [$port_net getITerms]] != 0} {
+    error "scan_in\[$index\] already drives [llength [$port_net getITerms]] pins"
+  }
+
+  # each scan input gets a buffer beside its pin, as every other input has
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] scan_in_${index}_buffer]
+  set net [odb::dbNet_create $block scan_in_${index}_buffered]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $net
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {max([$core xMin], min([$core xMax] - [dbu 10.0], [$from xMin]))}] \
+    [expr {max([$core yMin], min([$core yMax] - [dbu 10.0], [$from yMin]))}]
+  $buffer setPlacementStatus PLACED
   foreach inst $order {
     set input [$inst findITerm SCD]
     $input disconnect

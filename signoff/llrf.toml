@@ -72,3 +72,49 @@ reason = "scan chains are stitched after placement; the scan ports stand in the 
 what = "unread_input"
 names = ["rx_mark[1]", "rx_mark[2]", "rx_mark[3]", "rx_mark[4]"]
 reason = "the revolution marker is used on the beam lane only, and the markers of the cavity lanes 1 to 4 are ignored by specification"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "a transfer is taken on NONSEQ and SEQ alike, so only htrans[1] tells an active transfer from IDLE and BUSY (interface description, AHB behaviour)"
+
+# clock-domain crossings, as the specification's Clocks and Resets sections give them
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_rx_lane.read_gray", "g_lane[*].u_rx_lane.write_gray", "u_ahb_bridge.acknowledge_toggle", "u_ahb_bridge.request_toggle", "u_ahb_bridge.core_ready", "u_events.toggle"]
+reason = "Gray-coded receive FIFO pointers, the bridge's request and acknowledge toggles, its core-ready level and the event toggles, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "the core reset is asserted and released through two-flop synchronisers in clk_core and hclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_rx_n"]
+modes = ["func"]
+reason = "the capture reset is released through a two-flop synchroniser in clk_rx"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_tmg_n"]
+modes = ["func"]
+reason = "the event sampling reset is released through a two-flop synchroniser in clk_tmg"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_rx_lane.g_entry[*].word"]
+to = ["g_lane[*].u_rx_lane.sample_i", "g_lane[*].u_rx_lane.sample_mark", "g_lane[*].u_rx_lane.sample_q", "g_lane[*].u_rx_lane.sample_restart"]
+reason = "receive FIFO words, read in clk_core only at entries that the synchronised write pointer shows written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.held_addr", "u_ahb_bridge.held_wdata", "u_ahb_bridge.held_write"]
+reason = "the bridge's held request, stable from the request toggle until the acknowledge, taken in clk_core on the synchronised toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.response_data"]
+to = ["u_ahb_bridge.read_data"]
+reason = "the read response, written in clk_core before the acknowledge toggle and taken in hclk on the synchronised acknowledge"
