@@ -60,7 +60,7 @@
     {
       "port": "hresetn",
       "active": "low",
-      "sync": true
+      "sync": false
     },
     {
       "port": "rst_tmg_n",

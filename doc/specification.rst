@@ -266,7 +266,7 @@ Memories
 
 A write on port 0 and a read on port 1 of the same row in the same cycle give undefined read data in these macros. The table access logic therefore holds an AHB write for as long as port 1 reads the same row, so the datapath reads the old word and the write follows. A datapath read on port 1 that meets an integrator write-back on port 0 gets undefined data, which the loop's forwarding replaces.
 
-The macros have a typical Liberty view only and drive read data after the falling clock edge, so a read has half a cycle. Read data goes straight into a register. Every timing figure on these paths carries a 10% derate on the typical view and is an estimate. The unused port 1 of each breakpoint table is disabled and its inputs are tied. Each macro sits behind a wrapper (``sram_512x32``, ``sram_256x32``). Clock gates (``clock_gate``, on sky130_fd_sc_hd__sdlclkp), synchronizers (``sync_bit``), reset synchronizers and the ``clk_tx`` inverter (``clock_inverter``) have wrappers too.
+The macros have a typical Liberty view only and drive read data after the falling clock edge, so a read has half a cycle. Read data goes straight into a register. Every timing figure on these paths carries a 10% derate on the typical view and is an estimate. The unused port 1 of each breakpoint table is disabled and its inputs, its clock among them, are tied low. Each macro sits behind a wrapper (``sram_512x32``, ``sram_256x32``). Clock gates (``clock_gate``, on sky130_fd_sc_hd__sdlclkp), synchronizers (``sync_bit``), reset synchronizers and the ``clk_tx`` inverter (``clock_inverter``) have wrappers too.
 
 Clocks
 ======
@@ -402,4 +402,4 @@ One engine comes nearest the planned 38,000 cells, so ``CAV_ENGINES`` is 1 and e
 RTL freeze
 ==========
 
-The RTL under ``rtl/`` is frozen at revision de67eb8, the RTL of the first full layout. From the freeze on, an RTL change needs a reason from a timing, sign-off or skew report, a review finding or a failing test, and its commit names that reason. The outline stays as sized from the synthesized area: a die of 2,845.90 by 1,729.04 um with the core from (10.12, 10.88) to (2,835.90, 1,719.04) um.
+The RTL under ``rtl/`` is frozen at the revision that holds this section, the RTL of the first full layout. The one change after the first layout's RTL (de67eb8) ties the clock of each breakpoint table's unused port low: hung on the register tree, these pins face the die edge and had 0.29 to 0.33 ns of clock slew at the typical corner in sign-off, against 0.15 ns, and took their leaves' flops over the limit too. From the freeze on, an RTL change needs a reason from a timing, sign-off or skew report, a review finding or a failing test, and its commit names that reason. The outline stays as sized from the synthesized area: a die of 2,845.90 by 1,729.04 um with the core from (10.12, 10.88) to (2,835.90, 1,719.04) um.

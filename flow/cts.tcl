@@ -82,6 +82,8 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach name {clk0 clk1} {
     set term [$inst findITerm $name]
+    # the breakpoint tables' unused port 1 has its clock tied low
+    if {$name eq "clk1" && [string match *bp_ram* [$inst getName]]} continue
     if {[$term getNet] ne $core_net} {
       error "[$inst getName]/$name is not on clk_core"
     }
@@ -111,9 +113,10 @@ foreach term [[[$split findITerm X] getNet] getITerms] {
 }
 odb::dbInst_destroy $split
 
-# each SRAM clock joins the leaf net of the nearest ungated register. A leaf buffer of
-# its own for each pin, on the parent net, was tried on the first placement and came
-# out later (4.8 ns at ss against 4.1), since several pins face the core's edge.
+# each SRAM clock pin gets a leaf buffer of its own beside it, on the parent net of the
+# nearest ungated register leaf, so that it stands level with that leaf. Hung on the leaf
+# net itself, the SRAM pins had 0.27 to 0.33 ns of clock slew at the typical corner
+# (sign-off allows 0.15) and took the flops of their leaves over the limit too.
 proc on_trunk {net} {
   while {$net ne "NULL" && [$net getName] ne "clk_core_buffered"} {
     set driver [$net getFirstOutput]
@@ -141,10 +144,32 @@ proc nearest_leaf {term} {
   return [lindex $best 1]
 }
 
+set sram_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set index 0
 foreach term $sram_pins {
   set leaf [nearest_leaf $term]
-  $term connect $leaf
-  puts "[[$term getInst] getName]/[[$term getMTerm] getName] on [$leaf getName]"
+  set parent [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+  set inst [$term getInst]
+  set name sram_clock_$index
+  set buffer [odb::dbInst_create $block $sram_buffer_master $name]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $net
+  $term connect $net
+  lassign [$term getAvgXY] found x y
+  set box [$inst getBBox]
+  # beside the pin's edge, or beside the macro where that edge is flush with the core's
+  set low_edge [expr {$y - [$box yMin] < [$box yMax] - $y}]
+  set y [expr {$low_edge ? [$box yMin] - [dbu 8.0] : [$box yMax] + [dbu 3.0]}]
+  if {$y < [$core yMin] || $y > [$core yMax] - [dbu 8.0]} {
+    set y [expr {$low_edge ? [$box yMin] + [dbu 10.0] : [$box yMax] - [dbu 10.0]}]
+    set x [expr {[$box xMin] - [dbu 10.0] >= [$core xMin] ? [$box xMin] - [dbu 10.0] : [$box xMax] + [dbu 3.0]}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "[$inst getName]/[[$term getMTerm] getName] on $name, from [$parent getName]"
+  incr index
 }
 
 # transmit sub-tree

@@ -2,10 +2,17 @@ source [file dirname [info script]]/setup.tcl
 source $flow/summary.tcl
 
 set clock_tree_built 1
-open_stage 12_route.odb
+open_stage 12_eco.odb
 set block [ord::get_db_block]
 
 # fill and supplies
+# The receive delay cells are kept from repair by dont_touch, which global_connect
+# honours too, so it is lifted before their supply pins are joined.
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement -verbose

@@ -13,7 +13,7 @@ FLOW_ENV := BUILD=$(FLOW_OUT) THREADS=$(THREADS) DESIGN_JSON=$(DESIGN_JSON) CAV_
 
 .PHONY: flow synth scan floorplan taps pdn place repair detail-place scan-stitch timing-report image ci-flow check-floorplan check-floorplan-bad FORCE
 .PHONY: check-scan scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad
-.PHONY: cts global-route route final routed-image
+.PHONY: cts global-route route eco final routed-image
 
 flow: timing-report image
 
@@ -127,9 +127,17 @@ $(STAMPS)/route: $(FLOW_OUT)/11_global_route.odb FORCE
 $(FLOW_OUT)/12_route.odb: $(STAMPS)/route
 	$(call run_openroad,flow/detail_route.tcl,$(basename $@).log)
 
+# timing ECO on the routed database
+$(STAMPS)/eco: $(FLOW_OUT)/12_route.odb FORCE
+	$(call stamp,sha256sum flow/eco.tcl flow/summary.tcl $(STAGE_INPUTS) $(FLOW_OUT)/12_route.odb)
+
+$(FLOW_OUT)/12_eco.odb: $(STAMPS)/eco
+	$(call run_openroad,flow/eco.tcl,$(basename $@).log)
+	grep -E '^eco:' $(basename $@).log
+
 # fill, netlist and gds
-$(STAMPS)/finish: $(FLOW_OUT)/12_route.odb FORCE
-	$(call stamp,sha256sum flow/finish.tcl flow/summary.tcl $(STAGE_INPUTS) $(FLOW_OUT)/12_route.odb)
+$(STAMPS)/finish: $(FLOW_OUT)/12_eco.odb FORCE
+	$(call stamp,sha256sum flow/finish.tcl flow/summary.tcl $(STAGE_INPUTS) $(FLOW_OUT)/12_eco.odb)
 
 $(FLOW_OUT)/13_final.odb: $(STAMPS)/finish
 	$(call run_openroad,flow/finish.tcl,$(basename $@).log)
@@ -173,6 +181,7 @@ image: $(FLOW_OUT)/placed.png
 cts: $(FLOW_OUT)/10_cts.odb
 global-route: $(FLOW_OUT)/11_global_route.odb
 route: $(FLOW_OUT)/12_route.odb
+eco: $(FLOW_OUT)/12_eco.odb
 final: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.v
 routed-image: $(FLOW_OUT)/routed.png
 

@@ -15,7 +15,8 @@ module sram_512x32 (
       .addr0  (addr),
       .din0   (wdata),
       .dout0  (rdata),
-      .clk1   (clk),
+      // port 1 is not used: its clock is held low, so that it stays off the clock tree
+      .clk1   (1'b0),
       .csb1   (1'b1),
       .addr1  (9'd0),
       .dout1  ()

@@ -30,7 +30,8 @@ name = ["*u_sram/addr0*", "*u_sram/addr1*", "*u_sram/wmask0*"]
 reason = "the kit's typical SRAM view limits address and mask slew to 0.04 ns, below any cell's output"
 
 # budgets that the specification leaves open: hresetn is timed like the other AHB inputs,
-# and in shift every functional port gets the scan budget
+# in shift every functional port gets the scan budget, and in func the scan ports, which
+# do not shift, get 2 ns outside the block
 [[timing.port]]
 name = "hresetn"
 modes = ["func"]
@@ -56,6 +57,12 @@ name = "ahb_*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = "tx_*"

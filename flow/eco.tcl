@@ -1,0 +1,124 @@
+source [file dirname [info script]]/setup.tcl
+source $flow/summary.tcl
+
+# Timing ECO on the routed database
+# Global routing leaves a few setup misses and slews that only the routed wires show. This
+# stage extracts the routed database, repairs slew, load, setup and hold on it, moves only
+# the cells that the repair adds or resizes, and routes again only the nets whose pins
+# changed, so that the rest of the routing stays as it is.
+set clock_tree_built 1
+open_stage 12_route.odb
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set block [ord::get_db_block]
+
+# margins on the extracted routing, kept small so that the repair stays local
+set eco_setup_margin 0.05
+set eco_hold_margin 0.02
+
+proc extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::build/$name.spef
+  read_spef $::build/$name.spef
+}
+extract 12_eco_before
+puts "before the ECO:"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+
+# pins of every net and place of every cell before the repair
+proc net_pins {net} {
+  return [lsort [lmap term [$net getITerms] {string cat [[$term getInst] getName] / [[$term getMTerm] getName]}]]
+}
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set pins_before [$net getName] [net_pins $net]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+
+# The transmit outputs are left out of this two-corner session's repair, as at global
+# routing: with both corners loaded the forwarded clk_tx takes its slow latency at the
+# fast corner too.
+set tx_ports [get_ports {tx_amp* tx_phase* tx_valid*}]
+set_false_path -to $tx_ports
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $eco_hold_margin
+unset_path_exceptions -to $tx_ports
+
+# cells that the repair left as they were stay where they are
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
+      [dict get $cells_before $name] eq [cell_state $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# nets to route again: those whose pins changed, or whose cells were added, resized or moved
+set changed_cells 0
+set reroute [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} continue
+  incr changed_cells
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set reroute [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set reroute $name $net
+  }
+}
+set destroyed 0
+dict for {name net} $reroute {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: $changed_cells cells added, resized or moved; [dict size $reroute] nets to route again, $destroyed of them had wires"
+global_route -end_incremental -congestion_report_file $build/reports/12_eco_congestion.rpt
+
+set route_options [list -output_drc $build/reports/12_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_options
+# One diode a pin was not always enough on long wires into the SRAMs (16 nets left after
+# two rounds at detailed routing), so this repeats up to four times.
+for {set round 0} {$round < 4 && [check_antennas] > 0} {incr round} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+  detailed_route {*}$route_options
+}
+check_antennas -report_file $build/reports/12_eco_antennas.txt
+global_connect
+write_db $build/12_eco.odb
+
+extract 12_eco
+puts "after the ECO:"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+summarize 12_eco $build/reports/12_eco.txt
