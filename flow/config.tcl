@@ -49,8 +49,9 @@ set max_routing_layer met4
 set min_clock_routing_layer met3
 
 # clock trees
-# about 1.04 + 1.04 + 0.40 ns at ss and 0.37 + 0.37 + 0.13 ns at ff
-set rx_delay_cells {sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd2_1}
+# about 1.04 + 1.04 ns at ss and 0.37 + 0.37 ns at ff; with a third cell (dlygate4sd2)
+# and the stronger clock gates the window centre came 0.61 to 0.75 ns after the clock at ss
+set rx_delay_cells {sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd3_1}
 
 # scan
 set scan_max_length 600

@@ -287,7 +287,13 @@ out ""
 # core clock tree
 set times {}
 set sram_pins 0
+set tied {}
 foreach pin [all_registers -clock $core_clock -clock_pins] {
+  # an unused SRAM port's clock pin tied to a constant carries no clock
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+    lappend tied [get_full_name $pin]
+    continue
+  }
   set time [latency $pin $core_clock [active_edge $pin]]
   lappend times [list $time [get_full_name $pin]]
   if {[string match sky130_sram_* [get_property [$pin instance] ref_name]]} {
@@ -301,6 +307,9 @@ set times [lsort -real -index 0 $times]
 lassign [lindex $times 0] low low_pin
 lassign [lindex $times end] high high_pin
 out "clk_core tree over [llength $times] register clock pins, $sram_pins of them on SRAMs"
+if {[llength $tied]} {
+  out "left out, tied to a constant: [join [lsort $tied] {, }]"
+}
 out [format "earliest %8.3f ns  %s" $low $low_pin]
 out [format "latest   %8.3f ns  %s" $high $high_pin]
 out [format "insertion %.3f ns  %s (budget %.3f ns)" $high [check core_insertion $high] [dict get $budgets core_insertion]]
