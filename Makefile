@@ -30,12 +30,14 @@ ci: model-test mutants ci-flow early
 # command in both modes at the slow and fast corners, then the project's own scripts on
 # the finished layout, each beside a run on a bad input that must fail. Every part runs
 # even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run (never in CI)
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := skew-report skew-report-bad utilization utilization-bad check-scan scan-shift scan-shift-bad \
   reset-xcheck reset-xcheck-bad
 
 signoff: final routed-image
 	@status=0; \
-	signoff run signoff/llrf.toml --out $(BUILD)/signoff/llrf || status=1; \
+	signoff run signoff/llrf.toml --out $(BUILD)/signoff/llrf $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks SKEW_DB=$(BUILD)/llrf/final.odb || status=1; \
 	echo "make signoff: signoff command and own checks $$( [ $$status = 0 ] && echo completed without failure || echo had failures, see above)"; \
 	exit $$status

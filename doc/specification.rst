@@ -96,7 +96,7 @@ A\ :sub:`i` is round(2\ :sup:`20` atan(2\ :sup:`-i`) / 2π):
      - 10
      - 5
 
-The phase is ((z + 8) >> 4) mod 65536, where 65536 is a full turn. The magnitude is x after the last iteration, which carries the CORDIC gain of about 1.6468. No overflow can occur: |x| stays below 1.6468 · √2 · 2\ :sup:`23` < 2\ :sup:`25`. The engine takes one input per cycle, and its result is available nine cycles after the input enters the pre-rotation stage.
+The phase is ((z + 8) >> 4) mod 65536, where 65536 is a full turn. The magnitude is x after the last iteration, which carries the CORDIC gain of about 1.6468. No overflow can occur: the magnitude of x stays below 1.6468 · √2 · 2\ :sup:`23` < 2\ :sup:`25`. The engine takes one input per cycle, and its result is available nine cycles after the input enters the pre-rotation stage.
 
 Cavity averaging and engines
 ----------------------------

@@ -35,7 +35,7 @@ Runs
    * - ``test=scenario``
      - the model's two-turn bunch scenario, with ``TERM``, ``LAST_BUNCH`` and the integrators read back
 
-The last sign-off of the bench (``make mutants``) passed all eleven runs in 3.7 s of simulation, caught 29 of 30 mutants and 20 of 20 in control logic, and reached 100% of lines and 99.6% of branches.
+The last sign-off of the bench (``make mutants``, and the full run of the third layout) passed all eleven runs in 3.7 s of simulation, caught 29 of 30 mutants and 20 of 20 in control logic, and reached 100% of lines and 99.6% of branches.
 
 Project checks
 ==============
@@ -58,6 +58,14 @@ Project checks
    * - no unknown control output after reset
      - ``make reset-xcheck``
      - a run in which ``rst_core_n`` is never asserted (``make reset-xcheck-bad``)
+   * - clock insertion and skew, receive and transmit lane budgets, one corner a session
+     - ``make skew-report``
+     - every budget cut to 1 ps (``make skew-report-bad``)
+   * - utilization of cells, taps and macros over the core
+     - ``make utilization``
+     - a core stretched by half (``make utilization-bad``)
+
+``make signoff`` runs all of these on the finished layout after the signoff command, and the skew report then reads the signoff run's extracted parasitics for its corner.
 
 The four-state simulation uses the synthesized netlist with the kit's cell models, because Icarus does not read the ``inside`` operator of the bridge RTL.
 
@@ -69,4 +77,4 @@ Known gaps
 * After a functional release of ``rst_rx_n`` or ``rst_core_n``, the testbench also accepts a capture or write one ``clk_rx`` edge earlier than the specification gives.
 * Extra mutant draws (seeds 2 to 4) pass, but leave survivors that look equivalent: resets removed from flops whose inputs are already cleared, one extra cycle of hold on an AHB table write, and logic that matters only when a FIFO is full.
 * In ``test=collide`` the AHB integrator write lands in a chosen cycle of the bunch's flight only for cycles 4 to 12, 17 and 18. Cycles 1 to 3 and 13 to 16 are reached within ranges whose exact cycle the bus crossing decides, and the testbench checks them against every allowed history.
-* Gate-level simulation, equivalence and the clock-domain crossing check of ``signoff`` have not been run yet.
+* Gate-level simulation, equivalence, the RTL match and the clock-domain crossing check passed in the full sign-off run of the third layout (runs/first_signoff.rst). The RTL match rests on 20,000 random cycles for 32 of its 21,346 compare points (transmit phase bits), where the proof was incomplete. Crossings are judged for their structure only: Gray coding, pulse widths and data stability rest on the bench.

@@ -242,9 +242,11 @@ def check(facts, settings, limits):
             failures.append(f"{name}: orientation {macro['orient']}, planned {orient}")
         if box[0] < core[0] - TOLERANCE or box[1] < core[1] - TOLERANCE or box[2] > core[2] + TOLERANCE or box[3] > core[3] + TOLERANCE:
             failures.append(f"{name}: outside the core")
-        steps = (box[3] - offset) / pitch
+        # the gate-window SRAM's port-0 edge, under the north channel, lies inside a routing cell
+        edge_offset = float(settings["macro_pin_edge_depth"]) if role == "window_ram" else offset
+        steps = (box[3] - edge_offset) / pitch
         if abs(steps - round(steps)) * pitch > TOLERANCE:
-            failures.append(f"{name}: top edge {box[3]:.3f} is off the {pitch} um grid at {offset} um")
+            failures.append(f"{name}: top edge {box[3]:.3f} is off the {pitch} um grid at {edge_offset} um")
 
         enabled = {port_of(pin["name"]) for pin in macro["pins"] if pin["name"].startswith("csb") and not pin["tied"]}
         used_edges = {edge_of(pin["box"], box) for pin in macro["pins"] if port_of(pin["name"]) in enabled}

@@ -45,12 +45,53 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [cell_state $inst]
 }
 
+# the router follows every change from here on
+global_route -start_incremental
+
+# antenna nets into SRAM inputs
+# A long wire into an SRAM input, whose pin counts only 0.06 um2 of gate, broke the
+# antenna rule however many diodes the repair added (15 of the 16 nets left on the second
+# layout ended at the offset SRAM's din0). Each such pin gets a buffer beside it, so that
+# the long wire ends at the buffer's input.
+check_antennas -report_file $build/reports/12_eco_antennas_in.txt
+set stream [open $build/reports/12_eco_antennas_in.txt]
+set violations {}
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {^Net:\s+(\S+)} $line -> net_name]} {
+    set pin_name ""
+  } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin_name]} {
+  } elseif {[string match *VIOLATED* $line] && $pin_name ne ""} {
+    dict set violations [string map {\\ ""} $pin_name] [string map {\\ ""} $net_name]
+  }
+}
+close $stream
+set sram_buffers 0
+dict for {pin_name net_name} $violations {
+  set split [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+  set term [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+  lassign [$term getAvgXY] found x y
+  set box [$inst getBBox]
+  set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - [dbu 6.0] : [$box yMax] + [dbu 2.0]}]
+  set net [$term getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] sram_input_buffer_$sram_buffers]
+  set buffered [odb::dbNet_create $block sram_input_buffer_${sram_buffers}_out]
+  $term disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  $term connect $buffered
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr sram_buffers
+}
+puts "eco: [dict size $violations] antenna violations before the repair, $sram_buffers SRAM inputs buffered"
+
 # The transmit outputs are left out of this two-corner session's repair, as at global
 # routing: with both corners loaded the forwarded clk_tx takes its slow latency at the
 # fast corner too.
 set tx_ports [get_ports {tx_amp* tx_phase* tx_valid*}]
 set_false_path -to $tx_ports
-global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -93,6 +134,39 @@ foreach net [$block getNets] {
     dict set reroute $name $net
   }
 }
+# a wire with a segment that is neither horizontal nor vertical, which the detailed router
+# refuses (DRT-1010); every net with one is routed again
+proc has_diagonal {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last ""
+  while 1 {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      return 0
+    }
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [$decoder getPoint]
+      if {$last ne "" && [lindex $point 0] != [lindex $last 0] && [lindex $point 1] != [lindex $last 1]} {
+        return 1
+      }
+      set last $point
+    } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set last ""
+    }
+  }
+}
+set diagonal 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $reroute [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [has_diagonal $wire]} {
+    dict set reroute [$net getName] $net
+    incr diagonal
+  }
+}
+puts "eco: $diagonal further nets with a non-orthogonal wire"
+
 set destroyed 0
 dict for {name net} $reroute {
   set wire [$net getWire]
@@ -104,12 +178,28 @@ dict for {name net} $reroute {
 puts "eco: $changed_cells cells added, resized or moved; [dict size $reroute] nets to route again, $destroyed of them had wires"
 global_route -end_incremental -congestion_report_file $build/reports/12_eco_congestion.rpt
 
+# The incremental global route leaves wires on the nets that it routed again, whose last
+# segments reach their pins at an angle, and the detailed router stops on them (DRT-1010).
+# They are taken off once more, keeping the new guides.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  if {[dict exists $reroute [$net getName]] || [has_diagonal $wire]} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "eco: $cleared wires taken off after the incremental global route"
+
 set route_options [list -output_drc $build/reports/12_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 # One diode a pin was not always enough on long wires into the SRAMs (16 nets left after
 # two rounds at detailed routing), so this repeats up to four times.
 for {set round 0} {$round < 4 && [check_antennas] > 0} {incr round} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+  # one iteration a round: on detailed routing more only pile diodes on the same nets
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
   detailed_route {*}$route_options
 }
 check_antennas -report_file $build/reports/12_eco_antennas.txt

@@ -127,7 +127,8 @@ $(STAMPS)/route: $(FLOW_OUT)/11_global_route.odb FORCE
 $(FLOW_OUT)/12_route.odb: $(STAMPS)/route
 	$(call run_openroad,flow/detail_route.tcl,$(basename $@).log)
 
-# timing ECO on the routed database
+# timing ECO on the routed database (not yet in the chain: its detailed route stopped with
+# DRT-1010, non-orthogonal wires on nets it had not touched)
 $(STAMPS)/eco: $(FLOW_OUT)/12_route.odb FORCE
 	$(call stamp,sha256sum flow/eco.tcl flow/summary.tcl $(STAGE_INPUTS) $(FLOW_OUT)/12_route.odb)
 
@@ -136,8 +137,8 @@ $(FLOW_OUT)/12_eco.odb: $(STAMPS)/eco
 	grep -E '^eco:' $(basename $@).log
 
 # fill, netlist and gds
-$(STAMPS)/finish: $(FLOW_OUT)/12_eco.odb FORCE
-	$(call stamp,sha256sum flow/finish.tcl flow/summary.tcl $(STAGE_INPUTS) $(FLOW_OUT)/12_eco.odb)
+$(STAMPS)/finish: $(FLOW_OUT)/12_route.odb FORCE
+	$(call stamp,sha256sum flow/finish.tcl flow/summary.tcl $(STAGE_INPUTS) $(FLOW_OUT)/12_route.odb)
 
 $(FLOW_OUT)/13_final.odb: $(STAMPS)/finish
 	$(call run_openroad,flow/finish.tcl,$(basename $@).log)
@@ -212,14 +213,28 @@ scan-shift: $(FLOW_OUT)/9_scan.odb
 	python3 flow/scan_shift.py --database $< --chains $(FLOW_OUT)/scan_chains.txt --work build/scan/shift
 
 scan-shift-bad: $(FLOW_OUT)/9_scan.odb
-	python3 flow/scan_shift.py --database $< --chains $(FLOW_OUT)/scan_chains.txt --work build/scan/shift-bad --cut-link
+	@mkdir -p build/scan
+	@if python3 flow/scan_shift.py --database $< --chains $(FLOW_OUT)/scan_chains.txt --work build/scan/shift-bad --cut-link \
+	    > build/scan/shift-bad.log 2>&1; then \
+	  cat build/scan/shift-bad.log; echo "scan_shift.py passed a chain with a link cut"; exit 1; \
+	fi
+	@grep -q '^scan shift: .* 15 of 16 chains give back their input' build/scan/shift-bad.log || { tail -20 build/scan/shift-bad.log; exit 1; }
+	@grep 'FAIL\|tied low' build/scan/shift-bad.log
+	@echo "scan_shift.py failed the chain with a link cut, as it must"
 
 # unknown outputs after the resets, and a run without rst_core_n, which must fail
 reset-xcheck: $(FLOW_OUT)/1_synth.v
 	python3 tests/reset_xcheck/run.py --netlist $< --work build/scan/reset_xcheck
 
 reset-xcheck-bad: $(FLOW_OUT)/1_synth.v
-	python3 tests/reset_xcheck/run.py --netlist $< --work build/scan/reset_xcheck-bad --core-reset-missing
+	@mkdir -p build/scan
+	@if python3 tests/reset_xcheck/run.py --netlist $< --work build/scan/reset_xcheck-bad --core-reset-missing \
+	    > build/scan/reset_xcheck-bad.log 2>&1; then \
+	  tail -20 build/scan/reset_xcheck-bad.log; echo "reset_xcheck passed a run without rst_core_n"; exit 1; \
+	fi
+	@grep -q '^reset_xcheck: FAIL' build/scan/reset_xcheck-bad.log || { tail -20 build/scan/reset_xcheck-bad.log; exit 1; }
+	@grep '^reset_xcheck: ' build/scan/reset_xcheck-bad.log
+	@echo "reset_xcheck failed the run without rst_core_n, as it must"
 
 # clock and lane skew at both corners, and a run with every budget cut to 1 ps, which must fail
 SKEW_DB ?= $(FLOW_OUT)/10_cts.odb

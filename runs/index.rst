@@ -52,3 +52,32 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 48 cells
      - not run
      - 0.54
+   * - first global route, routed as it stood, sign-off trial (first_signoff.rst)
+     - de67eb8
+     - full sign-off
+     - -1.807
+     - not read
+     - -1.555 (shift output hold)
+     - 48 cells
+     - 0 (signoff drc passed)
+     - 0.554
+   * - second layout (first_signoff.rst)
+     - de67eb8
+     - sign-off, stopped during DRC
+     - -0.537
+     - -18.77
+     - met
+     - 0
+     - not read
+     - not read
+   * - third layout, full make signoff (first_signoff.rst)
+     - 12d4d0b
+     - full sign-off, GDS
+     - -0.445
+     - -3.705
+     - +0.042
+     - 0
+     - 0 (signoff drc passed)
+     - 0.561
+
+``runs/signoff.csv`` is written by the signoff command (``make signoff SIGNOFF_FLAGS=--record``) from the third layout's run, and its check ``record`` compares later runs with it.
