@@ -14,7 +14,48 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
+# SRAM input buffers
+# An SRAM input pin counts only 0.06 um2 of gate, so a long wire into it broke the antenna
+# rule however many diodes the repair added (7 nets into the offset SRAM's din0 on the third
+# layout), and such inputs had up to 1.77 ns of slew at ss. Each SRAM input whose net spans
+# more than 150 um gets a buffer beside its pin, and the long wire ends at the buffer.
+set block [ord::get_db_block]
+set input_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+set sram_input_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach term [$inst getITerms] {
+    if {![$term isInputSignal] || [set net [$term getNet]] eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match *conb* [[[$driver getInst] getMaster] getName]]} continue
+    set xs {}
+    set ys {}
+    foreach other [$net getITerms] {
+      lassign [$other getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= [dbu 150.0]} continue
+    lassign [$term getAvgXY] found x y
+    set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - [dbu 6.0] : [$box yMax] + [dbu 2.0]}]
+    set buffer [odb::dbInst_create $block $input_buffer_master sram_input_buffer_$sram_input_buffers]
+    set buffered [odb::dbNet_create $block sram_input_buffer_${sram_input_buffers}_out]
+    $term disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    $term connect $buffered
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr sram_input_buffers
+  }
+}
+puts "SRAM inputs buffered beside their pins: $sram_input_buffers"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_connect
+
 file delete $build/reports/11_congestion.rpt $build/reports/11_congestion_repair.rpt
 pin_access
 global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $build/reports/11_congestion.rpt
@@ -56,7 +97,10 @@ report_worst_slack -min
 set_false_path -to [get_ports {tx_amp* tx_phase* tx_valid*}]
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+# The signoff extraction read the bridge's bounded crossing 0.3 ns worse than this stage's
+# estimate (-0.445 against -0.116 after routing on the third layout), so setup is repaired
+# here with that much margin.
+repair_timing -setup -setup_margin 0.3 -skip_last_gasp
 repair_timing -hold -hold_margin $grt_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/11_congestion_repair.rpt

@@ -115,7 +115,7 @@ RTL 12d4d0b (the breakpoint tables' unused ``clk1`` tied low), with the flow of 
 
 Flow figures, both corners in one session (``reports/*.txt``): after the tree, clk_core +0.19 ns on the placement estimate; after global routing and its repair, clk_core -0.140 ns (19 endpoints), bounded crossings -0.273 ns (3), no overflow before or after repair; after detailed routing on the flow's own extraction, clk_core -0.150 ns (7), bounded crossings -0.116 ns (2), hold +0.043 ns. Detailed routing reached 0 violations; two antenna rounds added 1,294 and then further diodes and left 7 nets.
 
-The signoff command (``SIGNOFF FAIL llrf (not signed off): 25 passed; failed: antenna, slack, clocks, electrical``, before ``signoff/pending`` existed) passed lock, design, size, bench, structure, equiv, mutants, coverage, crossings, placement, grid, gatesim, parasitics, corners, macros, power, constrained, exceptions, routing, sdc, ir, rtl, lvs (11 of 11 items, 859 s), drc (3 of 3, 1,528 s) and goals, and wrote ``runs/signoff.csv``. Its failures, each now a row of ``signoff/pending``::
+The signoff command (``SIGNOFF FAIL llrf (not signed off): 25 passed; failed: antenna, slack, clocks, electrical``, before ``signoff/pending`` existed) passed lock, design, size, bench, structure, equiv, mutants, coverage, crossings, placement, grid, gatesim, parasitics, corners, macros, power, constrained, exceptions, routing, sdc, ir, rtl, lvs (11 of 11 items, 859 s), drc (3 of 3, 1,528 s) and goals, and wrote ``runs/signoff.csv``. Its failures, each made a row of ``signoff/pending``::
 
    fail nets: 7 nets break an antenna rule: net2929 on met4 at u_tables.u_offset_ram.u_sram/din0[9] (ratio 23860.93, at most 11676.32) ...
    fail slew/func/ss_100C_1v60: 19 pins over; worst u_tables.u_bp_ram_0.u_sram/addr0[0] 1.772 ns (at most 1.5)
@@ -170,3 +170,55 @@ The ECO stage
    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(40.25, 626.79) end=(36.11, 627.13), layer met1 on net clknet_leaf_8_clk_rx_buffered
 
 (65 such lines). A scan of every net's wire after the repair and again after the incremental global route found no segment that is neither horizontal nor vertical, so the cause lies in what the router reads besides the wires and is not yet found. The stage stays out of the chain, and the layout is finished from ``12_route.odb``.
+
+Fourth layout: SRAM input buffers and setup margin at global routing
+=====================================================================
+
+Same RTL (12d4d0b), with two changes to the global-route stage that the third layout's sign-off called for: each SRAM input whose net spans more than 150 um gets a buffer beside its pin (322 buffers), so that the long wire ends at a standard-cell input; and setup is repaired there with 0.3 ns of margin, the difference between the signoff command's and the flow's reading of the bounded crossing (-0.445 against -0.116 ns). ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from the global-route stage on.
+
+Flow figures: after global routing and repair, bounded crossings +0.217 ns (from -0.273), clk_core -0.120 ns (4 endpoints), no overflow; after detailed routing, 0 violations, and antenna violations fell from 50 nets after the first pass to 0 after the second round.
+
+The signoff command, with the third layout's pending list in place: antenna and the slews at ss now pass (their rows were removed), and what stays open is::
+
+   fail capacitance/func/ss_100C_1v60: 2 pins over; worst u_tables.u_integrator_ram.u_sram/dout1[21] 74.67 fF (at most 27.56), u_tables.u_bp_ram_3.u_sram/dout0[13] 51.34 fF (at most 27.56)
+   fail setup/func/ss_100C_1v60: -0.18321 ns (at least 0), u_tables.u_integrator_ram.u_sram/dout0[9] to u_tables.bus_rdata[9]$_DFF_PN0_/D; 8 of 14204 endpoints miss, by 0.4861 ns in all
+   fail setup/shift/ss_100C_1v60: -0.055665 ns (at least 0), u_ahb_bridge.held_addr[4]$_DFFE_PP_/Q to u_ahb_bridge.response_data[6]$_DFFE_PP_/D; 1 of 14569 endpoints miss, by 0.05566 ns in all
+   fail slew/func/tt_025C_1v80: 227.96 ps (at most 150), g_group[3].u_sequencer.g_word[3].word_value[26]$_DFF_P_/CLK; 6 of 6899 pins over
+
+The load misses now stand at all three corners, since the same two pins are over at each. The worst setup path is an SRAM read with half a cycle on the typical-only view, so its figure is an estimate.
+
+Everything else passed, DRC (3 of 3, 1,428 s) and LVS (11 of 11) among them; hold +0.040 ns at worst. Figures: 0.562 mm2 of cells, 3.14 m of wire, 108.3 mW. The project's own checks on the finished layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ss_100C_1v60
+     - ff_n40C_1v95
+     - Budget
+   * - clk_core insertion (ns)
+     - 3.903 (miss)
+     - 1.452
+     - 3.5
+   * - clk_core skew (ns)
+     - 0.623
+     - 0.224
+     - 0.7
+   * - clk_rx insertion at the capture flops (ns)
+     - 2.389
+     - 0.921
+     - 3.0
+   * - receive centres, window of ±2.4 ns (ns)
+     - +0.109 to +0.356
+     - -0.072 to +0.024
+     - centred
+   * - receive spread, worst lane and all five (ns)
+     - 0.223 and 0.248
+     - 0.086 and 0.096
+     - 0.5 and 1.0
+   * - transmit spread per lane, flop to inverter (ns)
+     - 0.015 and 0.021
+     - 0.008 and 0.010
+     - 0.6 and 0.3
+
+Utilization 48.14% (77,306 cells with 562,376 um2, 40,722 taps with 50,951 um2, 7 macros with 1,710,292 um2, over the core of 4,826,884 um2). ``runs/signoff.csv`` now holds this run's figures.

@@ -80,4 +80,14 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 0 (signoff drc passed)
      - 0.561
 
-``runs/signoff.csv`` is written by the signoff command (``make signoff SIGNOFF_FLAGS=--record``) from the third layout's run, and its check ``record`` compares later runs with it.
+   * - fourth layout, SRAM input buffers, full make signoff (first_signoff.rst)
+     - 12d4d0b
+     - full sign-off, GDS
+     - -0.183
+     - -0.486
+     - +0.040
+     - 0
+     - 0 (signoff drc passed)
+     - 0.562
+
+``runs/signoff.csv`` is written by the signoff command (``make signoff SIGNOFF_FLAGS=--record``) from the fourth layout's run, and its check ``record`` compares later runs with it.
