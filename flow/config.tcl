@@ -51,7 +51,10 @@ set min_clock_routing_layer met3
 # clock trees
 set core_leaf_sinks 20
 set core_leaf_span 150.0
-set gates_per_tap 8
+# A tap with eight gates and their balance buffers (12 loads) gave 0.62 ns of slew at the
+# gates' clock pins and 0.87 ns through a gate at ss on the sixth layout, which made two
+# gated groups the latest registers of the tree.
+set gates_per_tap 4
 # about 1.04 + 1.04 ns at ss and 0.37 + 0.37 ns at ff; with a third cell (dlygate4sd2)
 # and the stronger clock gates the window centre came 0.61 to 0.75 ns after the clock at ss
 set rx_delay_cells {sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd3_1}

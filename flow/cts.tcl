@@ -466,19 +466,14 @@ constrain $func_sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 
-# balance of the SRAM pins and gated registers
+# balance of the SRAM pins, gated and outer registers, and receive capture flops
 # The estimate shows SRAM clock pins, and the registers of compact clock gates and of the
 # outer trees, up to 0.7 ns ahead of the middle register arrival. Each pin, gate or outer
-# mid buffer whose registers' mean is more than 0.2 ns ahead gets buffers in front of it.
-set balance_limit 0.2
-set arrivals [dict get [sink_latencies] clk_core ss]
-set register_times [lsort -real [dict values [dict filter $arrivals script {pin time} {expr {![string match *u_sram/* $pin]}}]]]
-set middle_time [lindex $register_times [expr {[llength $register_times] / 2}]]
-proc lead_of {pins} {
-  global arrivals middle_time
-  set times [lmap pin $pins {dict get $arrivals $pin}]
-  return [expr {($middle_time - [tcl::mathop::+ {*}$times] / [llength $times]) * 1e9}]
-}
+# mid buffer whose registers' mean is more than balance_limit ahead gets a clkbuf_8 in
+# front of it, one a round, and the tree is timed again after each round. A clkbuf_8 adds
+# 0.15 to 0.35 ns here, depending on the wire that it takes over, so a count taken once
+# from the first estimate left outer registers 0.36 ns early on the sixth layout.
+set balance_limit 0.1
 
 proc delay_input {inst pin master} {
   set term [$inst findITerm $pin]
@@ -493,18 +488,10 @@ proc delay_input {inst pin master} {
   $term connect $net
 }
 
-set balanced 0
-foreach term $sram_pins {
-  set pin_name "[[$term getInst] getName]/[[$term getMTerm] getName]"
-  set lead [lead_of [list $pin_name]]
-  set buffer [[[$term getNet] getFirstOutput] getInst]
-  if {$lead <= $balance_limit} continue
-  for {set added 0} {$added < max(1, round($lead / 0.35))} {incr added} {
-    delay_input $buffer A sky130_fd_sc_hd__clkbuf_8
-  }
-  puts [format "%s: %+.3f ns from the middle register, balanced" $pin_name [expr {-$lead}]]
-  incr balanced
+proc pin_name {term} {
+  return "[string map {\\ ""} [[$term getInst] getName]]/[[$term getMTerm] getName]"
 }
+
 proc registers_below {net} {
   set pins {}
   foreach term [$net getITerms] {
@@ -514,50 +501,111 @@ proc registers_below {net} {
     if {[string match *clkbuf* [[$inst getMaster] getName]] && $output ne "NULL"} {
       lappend pins {*}[registers_below [$output getNet]]
     } else {
-      lappend pins "[string map {\\ ""} [$inst getName]]/[[$term getMTerm] getName]"
+      lappend pins [pin_name $term]
     }
   }
   return $pins
 }
 
+# clk_core items: name, cell and pin in front of which a buffer goes, registers measured
+set core_items {}
+foreach term $sram_pins {
+  set buffer [[[$term getNet] getFirstOutput] getInst]
+  lappend core_items [list [pin_name $term] $buffer A [list [pin_name $term]]]
+}
 foreach mid [dict values $hung_mids] {
   set buffer [[$mid getFirstOutput] getInst]
   if {![string match clk_core_outer_* [$buffer getName]]} continue
-  set lead [lead_of [registers_below $mid]]
-  if {$lead <= $balance_limit} continue
-  for {set added 0} {$added < max(1, round($lead / 0.35))} {incr added} {
-    delay_input $buffer A sky130_fd_sc_hd__clkbuf_8
-  }
-  puts [format "%s: registers %+.3f ns from the middle register, balanced" [$buffer getName] [expr {-$lead}]]
-  incr balanced
+  lappend core_items [list [$buffer getName] $buffer A [registers_below $mid]]
 }
 foreach gate $gates {
-  set pins {}
-  foreach mid_term [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {![$mid_term isInputSignal]} continue
-    foreach leaf_term [[[[$mid_term getInst] findITerm X] getNet] getITerms] {
-      if {![$leaf_term isInputSignal]} continue
-      foreach register_term [[[[$leaf_term getInst] findITerm X] getNet] getITerms] {
-        if {[$register_term isInputSignal]} {
-          lappend pins "[string map {\\ ""} [[$register_term getInst] getName]]/[[$register_term getMTerm] getName]"
-        }
-      }
+  lappend core_items [list [string map {\\ ""} [$gate getName]] $gate CLK [registers_below [[$gate findITerm GCLK] getNet]]]
+}
+
+# Receive capture flops: sign-off holds the clock of every register on a port path within
+# 0.5 ns of the mean over all clk_rx registers, and the FIFO entries behind their clock
+# gates make up most of that mean, 0.3 to 0.55 ns after the capture flops on the sixth
+# layout. The capture flops of each leaf and clock edge get a buffer of their own below
+# the leaf, and more in front of it while they are early.
+proc capture_flops {net} {
+  set found {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    set output [$inst findITerm X]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend found {*}[capture_flops [$output getNet]]
+    } else {
+      lappend found $inst
     }
   }
-  set lead [lead_of $pins]
-  if {$lead <= $balance_limit} continue
-  # a clkbuf_8 adds about 0.35 ns here
-  for {set added 0} {$added < max(1, round($lead / 0.35))} {incr added} {
-    delay_input $gate CLK sky130_fd_sc_hd__clkbuf_8
-  }
-  puts [format "%s: registers %+.3f ns from the middle register, balanced" [$gate getName] [expr {-$lead}]]
-  incr balanced
+  return $found
 }
-if {$balanced > 0} {
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  detailed_placement
+
+set capture_groups {}
+foreach port [get_ports {rx_iq* rx_mark*}] {
+  foreach inst [capture_flops [[$block findBTerm [get_full_name $port]] getNet]] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL"} {
+      set clock [$inst findITerm CLK_N]
+    }
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      error "[$inst getName]: a receive capture flop without a clock pin"
+    }
+    dict lappend capture_groups "[[$clock getNet] getName] [[$clock getMTerm] getName]" $clock
+  }
+}
+puts "receive capture flops: [llength [concat {*}[dict values $capture_groups]]] in [dict size $capture_groups] groups of leaf and edge"
+set capture_drivers {}
+
+proc mean_of {times} {
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+set balanced 0
+for {set round 1} {$round <= 5} {incr round} {
+  set latency [sink_latencies]
+  set arrivals [dict get $latency clk_core ss]
+  set register_times [lsort -real [dict values [dict filter $arrivals script {pin time} {expr {![string match *u_sram/* $pin]}}]]]
+  set middle_time [lindex $register_times [expr {[llength $register_times] / 2}]]
+  set rx_arrivals [dict get $latency clk_rx ss]
+  set rx_mean [mean_of [dict values [dict filter $rx_arrivals script {pin time} {expr {![string match *u_sram/* $pin]}}]]]
+  set added 0
+  foreach item $core_items {
+    lassign $item name inst pin pins
+    set lead [expr {($middle_time - [mean_of [lmap register $pins {dict get $arrivals $register}]]) * 1e9}]
+    if {$lead <= $balance_limit} continue
+    delay_input $inst $pin sky130_fd_sc_hd__clkbuf_8
+    puts [format "round %d: %s %+.3f ns from the middle register, balanced" $round $name [expr {-$lead}]]
+    incr added
+  }
+  set index 0
+  dict for {key clocks} $capture_groups {
+    set lead [expr {($rx_mean - [mean_of [lmap term $clocks {dict get $rx_arrivals [pin_name $term]}]]) * 1e9}]
+    if {$lead <= $balance_limit} continue
+    if {[dict exists $capture_drivers $key]} {
+      delay_input [dict get $capture_drivers $key] A sky130_fd_sc_hd__clkbuf_8
+    } else {
+      set locations [lmap term $clocks {lrange [$term getAvgXY] 1 2}]
+      set name rx_capture_clock_[dict size $capture_drivers]
+      set net [clock_buffer $name sky130_fd_sc_hd__clkbuf_8 [[lindex $clocks 0] getNet] {*}[centre_of $locations]]
+      foreach term $clocks {
+        $term disconnect
+        $term connect $net
+      }
+      dict set capture_drivers $key [$block findInst $name]
+    }
+    puts [format "round %d: receive capture flops on %s %+.3f ns from the clk_rx mean, balanced" $round $key [expr {-$lead}]]
+    incr added
+  }
+  if {$added == 0} break
+  incr balanced $added
   estimate_parasitics -placement
 }
+puts "balance: $balanced buffers in [expr {$round - 1}] rounds"
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 

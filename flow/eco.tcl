@@ -4,8 +4,8 @@ source $flow/summary.tcl
 # Timing ECO on the routed database
 # Global routing leaves a few setup misses and slews that only the routed wires show. This
 # stage reads the extraction of the routed database, repairs slew, load, setup and hold on
-# it, moves only the cells that the repair adds or resizes, and routes again only the nets
-# whose pins changed and the clock trunk nets, so that the rest of the routing stays as it is.
+# it, and moves only the cells that the repair adds or resizes. The global route follows the
+# changes incrementally, and the detailed route runs again on its guides.
 set clock_tree_built 1
 open_stage 12_route.odb
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -284,39 +284,88 @@ proc net_pieces {net} {
   return [list [expr {$length / 1000.0}] [dict size $pinned] [dict size $bare]]
 }
 
-# trunk nets, routed again whole
-# The router reads a stored wire at its layer's default width and drops the net's
-# non-default rule. A detailed_route on the routed database with nothing changed found
-# 311 met3 spacing violations on its first pass and left 9 of the 11 trunk nets open
-# (clk_core_buffered lost its met4 run from the south pin), so every net with a rule
-# loses its wire here and is routed from its guides like any changed net.
+# no change, no route
+if {$changed_cells == 0} {
+  global_route -end_incremental
+  puts "eco: the repair changed no cell, so the routed database passes through"
+  write_db $build/12_eco.odb
+  file copy -force $build/12_route.spef $build/12_eco.spef
+  summarize 12_eco $build/reports/12_eco.txt
+  exit
+}
+
+# every signal net routed again from its guides
+# The router keeps the stored wires of untouched nets as they are around the changes. On
+# the sixth layout 97 changed cells left 1023 shorts and spacing violations between
+# changed and untouched nets that no search iteration removed, where the fifth had routed
+# clean. The router also reads a stored wire at its layer's default width and drops the
+# net's non-default rule (311 met3 spacing violations and 9 of 11 trunk nets open after a
+# route with nothing changed). So once any cell has changed, every signal net loses its
+# wire and the detailed route runs as in the route stage, on the guides of the global route.
 set trunk_before [dict create]
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     dict set trunk_before [$net getName] [lindex [net_pieces $net] 0]
-    dict set reroute [$net getName] $net
   }
 }
 
 set destroyed 0
-dict for {name net} $reroute {
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr destroyed
   }
 }
-puts "eco: $changed_cells cells added, resized or moved ($added_cells added); [dict size $reroute] nets to route again, [dict size $trunk_before] of them trunk nets, $destroyed of them had wires"
+puts "eco: $changed_cells cells added, resized or moved ($added_cells added); [dict size $reroute] nets changed, $destroyed nets routed again"
 global_route -end_incremental -congestion_report_file $build/reports/12_eco_congestion.rpt
 
-set route_options [list -output_drc $build/reports/12_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_options
+# The router can stop with DRT-1231 on a pin of a net that it had kept as stored, next to
+# the changes. The nets of the pins that it names lose their wires, and the route is run
+# again, up to three times.
+proc route_changed_nets {} {
+  global build
+  set options [list -output_drc $build/reports/12_eco_drc.rpt -verbose 1]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$options} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} return
+    set nets {}
+    foreach {line pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+      set split [string last / $pin_name]
+      set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+      set inst [[ord::get_db_block] findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [string map {\\ ""} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "eco: DRT-1231 names $pin_name, which is not in the block"
+      }
+      set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+      lappend nets $net
+    }
+    if {[llength $nets] == 0 || $attempt == 3} {
+      error "eco: detailed route failed on attempt $attempt: $message"
+    }
+    foreach net $nets {
+      puts "eco: DRT-1231 on [$net getName], routed again from its guides"
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+}
+
+route_changed_nets
 # One diode a pin was not always enough on long wires into the SRAMs (16 nets left after
 # two rounds at detailed routing), so this repeats up to four times.
 for {set round 0} {$round < 4 && [check_antennas] > 0} {incr round} {
   # one iteration a round: on detailed routing more only pile diodes on the same nets
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
-  detailed_route {*}$route_options
+  route_changed_nets
 }
 check_antennas -report_file $build/reports/12_eco_antennas.txt
 global_connect
