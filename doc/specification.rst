@@ -424,9 +424,11 @@ A leaf of at most 20 registers within about 95 by 95 um sees about 0.1 pF, which
      - 18 registers
      - 0.05 to 0.1
 
-The registers outside the band (about 240, such as the bridge's core side at the north edge and the SRAM capture flops in front of the pins that face the die edge) and the 16 sequencer word gates have trees of their own from the root: a tap buffer beside the spine drivers for each group, then mid buffers of at most four leaves and leaves of at most 20 registers within 150 um. A gate drives its mid buffers, so that gate, mid and leaf stand in for the tap, mid and leaf levels of the band. Each used SRAM clock pin has a clkbuf_4 beside its nearest tap and a clkbuf_16 beside the pin. The transmit lane buffers hang on a mid-level buffer of their own beside the clock inverter, on the nearest tap. After the tree is built, the stage times it on the placement estimate, and each SRAM pin, gate or outer group whose mean arrival is more than 0.2 ns ahead of the middle register gets buffers in front of it (a clkbuf_8 adds about 0.35 ns), while an SRAM pin more than 0.2 ns behind gets a clkbuf_16 as its first buffer. The insertion delay is then about 0.04 + 0.42 + 0.8 + 0.6 + 0.45 + 0.35 = 2.7 ns at ss on the placement estimate for a band register.
+The registers outside the band (about 240, such as the bridge's core side at the north edge and the SRAM capture flops in front of the pins that face the die edge) and the 16 sequencer word gates have trees of their own from the root: a tap buffer beside the spine drivers for each group of outer registers and for every four gates, then mid buffers of at most four leaves and leaves of at most 20 registers within 150 um. A gate drives its mid buffers, so that gate, mid and leaf stand in for the tap, mid and leaf levels of the band. Each used SRAM clock pin has a clkbuf_16 beside its nearest tap and a clkbuf_16 beside the pin. The transmit lane buffers hang on a mid-level buffer of their own beside the clock inverter, on the nearest tap.
 
-``clk_rx`` has its own short tree over the capture flops, with an insertion delay of at most 3.0 ns. The receive data are delayed where needed so that the data-to-clock offset at the capture flops is centred in the window of ±2.4 ns, with a spread of at most 0.5 ns within a lane and 1.0 ns across all five. ``hclk`` and ``clk_tmg`` drive small local trees at the north edge.
+After the tree is built, the stage times it on the placement estimate and balances it in rounds. In each round every SRAM pin, gate or outer group whose mean arrival is more than 0.1 ns ahead of the middle register gets one clkbuf_8 in front of it, which adds 0.15 to 0.35 ns depending on the wire that it takes over, and the tree is timed again. The gates are balanced to 0.25 ns ahead of the middle register instead, because the estimate charges the trunk's wide, double-spaced wires at the met3 capacitance, and the routed trunk comes about 0.26 ns faster than estimated at the band registers but not at the gated ones. The insertion delay is then about 0.04 + 0.42 + 0.8 + 0.6 + 0.45 + 0.35 = 2.7 ns at ss on the placement estimate for a band register.
+
+``clk_rx`` is built by the tree builder over the capture flops, the pointer synchronizers and the FIFO entry gates, each gate with a sub-tree of its own, and has an insertion delay of at most 3.0 ns. The port budgets count from the mean arrival over all ``clk_rx`` registers, which the 1,320 FIFO entry registers behind their gates dominate, and sign-off holds every capture flop within 0.5 ns of that mean. The capture flops of each leaf and clock edge therefore get a clkbuf_8 of their own below the leaf, and more in front of it, in the same rounds, until they are within 0.1 ns of the mean on the estimate. The receive data are delayed where needed so that the data-to-clock offset at the capture flops is centred in the window of ±2.4 ns, with a spread of at most 0.5 ns within a lane and 1.0 ns across all five. ``hclk`` and ``clk_tmg`` drive small local trees at the north edge.
 
 Power
 =====

@@ -55,6 +55,11 @@ set core_leaf_span 150.0
 # gates' clock pins and 0.87 ns through a gate at ss on the sixth layout, which made two
 # gated groups the latest registers of the tree.
 set gates_per_tap 4
+# The placement estimate charges the trunk's wide, double-spaced met3 and met4 wires at the
+# met3 capacitance. On the seventh layout the routed trunk came 0.26 ns faster than the
+# estimate at the band registers (0.32 ns at the outer ones), and 0.04 ns at the gated ones,
+# which came last by 0.25 ns, so the gates are balanced to that much ahead of the middle.
+set gate_route_offset 0.25
 # about 1.04 + 1.04 ns at ss and 0.37 + 0.37 ns at ff; with a third cell (dlygate4sd2)
 # and the stronger clock gates the window centre came 0.61 to 0.75 ns after the clock at ss
 set rx_delay_cells {sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd3_1}

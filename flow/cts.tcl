@@ -519,7 +519,7 @@ foreach mid [dict values $hung_mids] {
   lappend core_items [list [$buffer getName] $buffer A [registers_below $mid]]
 }
 foreach gate $gates {
-  lappend core_items [list [string map {\\ ""} [$gate getName]] $gate CLK [registers_below [[$gate findITerm GCLK] getNet]]]
+  lappend core_items [list [string map {\\ ""} [$gate getName]] $gate CLK [registers_below [[$gate findITerm GCLK] getNet]] $gate_route_offset]
 }
 
 # Receive capture flops: sign-off holds the clock of every register on a port path within
@@ -572,8 +572,11 @@ for {set round 1} {$round <= 5} {incr round} {
   set rx_mean [mean_of [dict values [dict filter $rx_arrivals script {pin time} {expr {![string match *u_sram/* $pin]}}]]]
   set added 0
   foreach item $core_items {
-    lassign $item name inst pin pins
-    set lead [expr {($middle_time - [mean_of [lmap register $pins {dict get $arrivals $register}]]) * 1e9}]
+    lassign $item name inst pin pins offset
+    if {$offset eq ""} {
+      set offset 0.0
+    }
+    set lead [expr {($middle_time - [mean_of [lmap register $pins {dict get $arrivals $register}]]) * 1e9 - $offset}]
     if {$lead <= $balance_limit} continue
     delay_input $inst $pin sky130_fd_sc_hd__clkbuf_8
     puts [format "round %d: %s %+.3f ns from the middle register, balanced" $round $name [expr {-$lead}]]
