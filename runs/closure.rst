@@ -123,3 +123,78 @@ RTL 78dae99, flow 79e4015: the frozen outline, the gated nets of the other clock
 The ECO, with the trunk rerouted whole (it routed this way clean on the fifth layout's database, +0.230 ns setup and +0.045 ns hold for clk_core, every net connected), stopped on the sixth layout in its detailed route with ``[ERROR DRT-1231] Pin u_registers.harmonic\[12\]$_DFFE_PN0P_/RESET_B does not have access point``, on a flop that the ECO had not changed. The fix that the sign-off's notes give for this message (destroy the wires of the nets named and route again) is not yet in the stage. The sixth layout was finished from the routed database as the fifth was, and only the timing checks of the signoff command were run on it (below); DRC, LVS and the project's own checks were not run on it.
 
 ``signoff run signoff/llrf.toml --only parasitics,clocks,slack,electrical`` on the sixth layout: slack passes (setup +0.043 ns in ``func`` and +1.190 ns in ``shift`` at ss, hold +0.025 ns), electrical passes, and the clock slew at typical now passes (126 ps worst, against 530.79 ps on the fifth). Clocks fails on receive port skew only: ``0.55766 ns (at most 0.5), g_lane[1].u_rx_lane.fall_data[3]$_DFF_N_/CLK_N at 1.846, mean 2.404; 45 of 167 port registers over``. The falling-edge capture flops see the ``clk_rx`` tree about 0.12 ns ahead of the rising-edge ones, and the 5% derates widen the spread at ss. This is the next fix: the capture flops of both edges on one leaf level, or a delay in front of the falling-edge flops' clock.
+
+Seventh layout
+==============
+
+RTL 78dae99, flow 3cf5ed1. ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean checkout, 1 h 50 min from synthesis to the last own check, with the ECO stage in the chain.
+
+Receive port skew
+-----------------
+
+The diagnosis on the sixth layout was wrong. Sign-off holds every register on a receive port path within 0.5 ns of the mean ``clk_rx`` arrival over all its registers, and that mean (2.404 ns at ss) is set by the 1,320 FIFO entry registers behind their clock gates, which arrive at 2.54 ns. The capture flops arrived at 1.85 to 1.92 ns (falling edge) and 1.99 to 2.09 ns (rising edge), measured by the signoff helper's own arrival function on the sixth layout with the sign-off's ss extraction. The data window was early as well: the skew report gave the window centre 0.30 to 0.71 ns after the clock at the flops at ss.
+
+The clock stage now gives the capture flops of each leaf and clock edge a clkbuf_8 of their own below the leaf, and more in front of it, until they are within 0.1 ns of the ``clk_rx`` mean on the estimate (162 flops in 36 groups, worst 0.12 ns from the mean at the tree stage).
+
+clk_core balance
+----------------
+
+The balance buffers in front of SRAM pins, gates and outer mid buffers were counted once from the first estimate, at 0.35 ns a clkbuf_8. A clkbuf_8 adds 0.15 to 0.35 ns there, depending on the wire that it takes over, and the outer groups came up to 0.36 ns ahead of the middle register after routing. The stage now adds one buffer a round and times the tree again, with a limit of 0.1 ns (five rounds, 167 buffers). The gate taps each take four gates instead of eight: a tap with twelve loads had 0.62 ns of slew at the gates' clock pins and 0.87 ns through a gate. On the sixth layout the skew report gave 0.806 ns at ss, which had not been measured before.
+
+ECO stage
+---------
+
+With the DRT-1231 nets unrouted and routed again, the ECO on the sixth layout's database got past DRT-1231, then stopped with 1,023 shorts and spacing violations that no search iteration removed, between changed nets and the stored wires of untouched ones (the trunk's wide nets among them). The stage now routes every signal net again from the guides of the incremental global route once any cell has changed, and passes an unchanged database through. On the sixth layout's database that routed clean (0 violations, 0 open nets, 48 min at 8 threads beside other runs), with clk_core at +0.301 ns and hold at +0.053 ns on the flow's extraction. On the seventh the ECO changed 90 cells (6 added) and routed 70,384 nets clean.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check or figure
+     - Sixth layout
+     - Seventh layout
+   * - clock tree, clk_core at ss, placement estimate (ns)
+     - 2.399 to 2.983
+     - 2.634 to 3.024
+   * - global route, overflow, clk_core setup / hold (ns)
+     - 0, +0.063 / +0.044
+     - 0, +0.053 / +0.057
+   * - detailed route, violations, clk_core setup / hold (ns)
+     - 0, +0.345 / 0.000
+     - 0, +0.248 / +0.026
+   * - ECO
+     - stopped (DRT-1231)
+     - 90 cells, routed clean, clk_core +0.244 / hold +0.030
+   * - setup at ss, ``func`` / ``shift`` (ns)
+     - +0.043 / +1.190
+     - +0.124 / +1.044
+   * - hold, worst corner (ns)
+     - +0.025
+     - +0.033 (ff)
+   * - receive port skew at ss (ns)
+     - 0.558, 45 of 167 over
+     - 0.091, 0 over
+   * - receive window centre at ss, skew report (ns)
+     - +0.30 to +0.71
+     - -0.11 to +0.19
+   * - clock slew at typical (ps)
+     - 126
+     - 125
+   * - clk_core skew at ss, sign-off / skew report (ns)
+     - 0.767 / 0.806
+     - 0.687 / 0.722
+   * - clk_core insertion at ss / ff, skew report (ns)
+     - 3.113 / 1.108
+     - 3.194 / 1.183
+   * - IR drop VDD / VSS
+     - not run
+     - 0.268% / 0.248%
+   * - DRC, LVS, antenna
+     - not run
+     - pass
+
+``signoff run`` gave ``SIGNOFF FAIL llrf (not signed off): 27 passed; failed: clocks``, and the one item that failed under clocks was the pending row of the receive port skew, which nothing failed under any more (``remove the row``). Every other check passed, DRC (0 violations, 1,368 s) and LVS among them. The own checks passed except the skew report, with ``skew 0.722 ns FAIL (budget 0.700 ns)`` at ss: earliest ``u_tables.breakpoint_3_read_data[23]`` at 2.472 ns, latest ``g_group[3].u_sequencer.g_word[3].word_value[10]`` at 3.194 ns.
+
+The routed arrivals, against the tree stage's estimate of the same database, show the cause of the remaining skew. The band registers came 0.26 ns earlier on average (0.15 to 0.42 ns), the outer registers 0.32 ns, the SRAM pins 0.22 ns and the transmit flops 0.30 ns, while the gated registers came within 0.04 ns of the estimate. On the band's path the input buffer, a spine driver and a tap took 0.07, 0.12 and 0.06 ns less than estimated: the estimate charges the trunk's wide, double-spaced met3 and met4 wires at the met3 capacitance (0.293 pF estimated, 0.219 pF extracted on the input net). The gates had been balanced to the estimated middle, so all 512 gated registers came last, 2.7 to 3.0 ns against a band at 2.3 to 2.6 ns. The next layout balances the gates to 0.25 ns ahead of the middle register.

@@ -106,5 +106,14 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 0
      - 0 (router)
      - not read
+   * - seventh layout, receive capture buffers, clk_core balance in rounds, ECO in the chain, make signoff on a clean checkout (closure.rst)
+     - 78dae99, flow 3cf5ed1
+     - full sign-off, GDS
+     - +0.124
+     - 0
+     - +0.033
+     - 0
+     - 0 (signoff drc passed)
+     - 0.554
 
 ``runs/signoff.csv`` is written by the signoff command (``signoff run signoff/llrf.toml --record``) from the fifth layout's run, and its check ``record`` compares later runs with it.
