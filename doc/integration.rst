@@ -2,11 +2,11 @@
 llrf integration notes
 ======================
 
-.. |layout| replace:: fifth layout
+.. |layout| replace:: seventh layout
 
 ``llrf`` is delivered to the chip as a hard macro. It is one flat sky130hd block with seven SRAM macros inside, timed in the ``func`` mode at ss_100C_1v60 with a ``clk_core`` period of 12.0 ns and closed on hold at ff_n40C_1v95. Its function, ports and registers are given in the Kefalonia-LLRF block plan and in the llrf interface.
 
-Requirements in these notes hold for every layout of the block. Figures measured on a layout are those of the |layout| (RTL 78dae99), and every table that holds such figures names that run. The |layout| was finished from the routed database without the ECO step, so it does not stand for the flow as committed, and its die is 5.52 um wider than the frozen outline (see Outline). The run that made each figure is named with it: the signoff command (``signoff run signoff/llrf.toml``), the project's skew report on the final layout with the sign-off's parasitics, or the flow's own stage report.
+Requirements in these notes hold for every layout of the block. Figures measured on a layout are those of the |layout| (flow 3cf5ed1, RTL 78dae99), built by ``make signoff`` from a clean checkout, and every table that holds such figures names that run. The run that made each figure is named with it: the signoff command (``signoff run signoff/llrf.toml``), the project's skew report on the final layout with the sign-off's parasitics, or the flow's own stage report.
 
 Outline
 =======
@@ -33,12 +33,12 @@ The outline is fixed at RTL freeze (Kefalonia-LLRF block plan, RTL freeze).
    * - macros
      - four sky130_sram_2kbyte_1rw1r_32x512_8 and three sky130_sram_1kbyte_1rw1r_32x256_8, all inside the core
 
-The |layout| does not keep this outline. Its floorplan took the core size from the utilization rule, which gave a core 5.52 um wider once the SRAM read capture registers were added, so its die is 2,851.42 by 1,729.04 um and its core runs from (10.12, 10.88) to (2,841.42, 1,719.04) um. The floorplan has since been fixed to keep the frozen outline, and the next layout has the die and core given in the table. The pin and supply pin positions in these notes are those of the |layout|.
+The |layout| keeps this outline, and the pin and supply pin positions in these notes are taken from it.
 
 Pin map
 -------
 
-Each edge carries one interface, placed between the macros of that edge and spread evenly with the interface clock in the middle. The pins are snapped to the tracks of their layer, so the pitch alternates between two track multiples. Positions are pin centres, along the edge from the south (west and east edges) or from the west (north and south edges), taken from the final layout. The east pins of the |layout| are centred at x = 2,850.42 um. The LEF abstract holds every coordinate.
+Each edge carries one interface, placed between the macros of that edge and spread evenly with the interface clock in the middle. The pins are snapped to the tracks of their layer, so the pitch alternates between two track multiples. Positions are pin centres, along the edge from the south (west and east edges) or from the west (north and south edges), taken from the final layout. The east pins are centred at x = 2,844.90 um. The LEF abstract holds every coordinate.
 
 .. list-table:: Pin map, |layout|
    :header-rows: 1
@@ -64,14 +64,14 @@ Each edge carries one interface, placed between the macros of that edge and spre
    * - north
      - met2
      - 102
-     - 573.85 to 1,391.27
+     - 573.85 to 1,385.75
      - 7.82 and 8.28
      - from the west, ``ahb_hsel``, ``ahb_htrans[0]`` and ``[1]``, ``ahb_hwrite``, ``ahb_hsize[0]`` to ``[2]``, ``ahb_hready``, ``ahb_haddr[0]`` to ``[15]``, ``ahb_hwdata[0]`` to ``[20]``, ``hclk``, ``hresetn``, ``ahb_hwdata[21]`` to ``[31]``, ``ahb_hrdata[0]`` to ``[31]``, ``ahb_hreadyout``, ``ahb_hresp``, ``evt_pulse[0]`` to ``[3]``, ``clk_tmg``, ``rst_tmg_n``, ``evt_pulse[4]`` to ``[7]``
    * - south
      - met2
      - 36
-     - 1,113.43 to 1,391.27
-     - 7.82 and 8.28
+     - 1,113.43 to 1,385.75
+     - 7.36 and 7.82
      - from the west, ``scan_in[0]`` to ``[15]``, ``scan_en``, ``test_mode``, ``clk_core``, ``rst_core_n``, ``scan_out[0]`` to ``[15]``
 
 Within a lane or a group the bits run in ascending order. ``rx_mark[1]`` to ``rx_mark[4]`` and ``ahb_htrans[0]`` have pins but are not read (llrf interface, Ports and AHB-Lite).
@@ -92,17 +92,17 @@ The met5 straps are 1.6 um wide and run the full width of the die. Each net has 
      - Strap centres (um, from the south)
    * - ``VDD``
      - 62
-     - 124, at x = 0 and x = 2,851.42 um
+     - 124, at x = 0 and x = 2,845.90 um
      - 38.08 to 1,697.28
    * - ``VSS``
      - 63
-     - 126, at x = 0 and x = 2,851.42 um
+     - 126, at x = 0 and x = 2,845.90 um
      - 24.48 to 1,710.88
 
 Static drop
 -----------
 
-The static drop on each rail must stay within 3% of the supply. The signoff command analyses the drop with every supply pin of the block held at the ideal supply, so all 124 ``VDD`` and 126 ``VSS`` pins on both edges are the feed points that its figures assume. The signoff configuration names no other sources. The analysis runs at tt_025C_1v80 in ``func`` with the power of the bench workload at the clock periods of the limits, 105.4 mW in all. Of this, 53.9 mW is the seven SRAMs, counted as their Liberty power plus the 5 mW for each macro that the sign-off adds, so the power, the currents and the drop are estimates. A feed from one edge alone has not been analysed.
+The static drop on each rail must stay within 3% of the supply. The signoff command analyses the drop with every supply pin of the block held at the ideal supply, so all 124 ``VDD`` and 126 ``VSS`` pins on both edges are the feed points that its figures assume. The signoff configuration names no other sources. The analysis runs at tt_025C_1v80 in ``func`` with the power of the bench workload at the clock periods of the limits, 106.7 mW in all. Of this, 53.9 mW is the seven SRAMs, counted as their Liberty power plus the 5 mW for each macro that the sign-off adds, so the power, the currents and the drop are estimates. A feed from one edge alone has not been analysed.
 
 The chip grid takes what the block leaves of the 3% (54 mV at 1.80 V) up to the feed points. The rail currents are the sums of the currents through the feed-pin segments in the current file of the same analysis.
 
@@ -116,15 +116,15 @@ The chip grid takes what the block leaves of the 3% (54 mV at 1.80 V) up to the 
      - Share of the 3% used by the block
      - Left for the chip grid
    * - ``VDD``
-     - 30.35 / 28.23 / 58.58
-     - 2.78
-     - 4.84 mV at ``u_tables.u_integrator_ram.u_sram`` (849.79, 271.25)
+     - 32.37 / 26.90 / 59.27
+     - 2.81
+     - 4.83 mV at ``u_tables.u_integrator_ram.u_sram`` (849.79, 271.25)
      - 0.27%
      - 2.73% (49.2 mV)
    * - ``VSS``
-     - 30.59 / 27.99 / 58.58
-     - 2.44
-     - 4.47 mV at ``u_tables.u_integrator_ram.u_sram`` (849.79, 271.25)
+     - 32.58 / 26.69 / 59.27
+     - 2.57
+     - 4.46 mV at ``u_tables.u_integrator_ram.u_sram`` (849.79, 271.25)
      - 0.25%
      - 2.75% (49.5 mV)
 
@@ -175,37 +175,37 @@ The insertion delay is the latest clock arrival at the register clock pins of th
      - Budget (ns)
      - Run
    * - ``clk_core``
-     - (1,256.49, 1.00)
-     - 3.256, earliest 2.296, skew 0.960
-     - 1.168, earliest 0.847, skew 0.320
+     - (1,253.73, 1.00)
+     - 3.194, earliest 2.472, skew 0.722
+     - 1.183, earliest 0.910, skew 0.273
      - 3.5, skew 0.7
      - skew report
    * - ``clk_rx``
      - (1.00, 853.74)
-     - 2.198 at the capture flops, earliest 1.942
-     - 0.824, earliest 0.745
+     - 2.626 at the capture flops, earliest 2.457
+     - 0.997, earliest 0.915
      - 3.0
      - skew report
    * - ``clk_tx``
-     - (2,850.42, 865.30)
-     - ``clk_core`` at the inverter input 2.876
-     - 1.086
+     - (2,844.90, 865.30)
+     - ``clk_core`` at the inverter input 2.914
+     - 1.098
      -
      - skew report
    * - ``hclk``
-     - (938.17, 1,728.04)
-     - 1.244, earliest 1.165
-     - 0.512, earliest 0.465
+     - (935.41, 1,728.04)
+     - 1.383, earliest 1.308
+     - 0.553, earliest 0.516
      -
      - flow stage report
    * - ``clk_tmg``
-     - (1,350.79, 1,728.04)
-     - 1.000, earliest 0.995
-     - 0.387, earliest 0.384
+     - (1,345.27, 1,728.04)
+     - 1.052, earliest 1.050
+     - 0.405, earliest 0.404
      -
      - flow stage report
 
-The ``clk_core`` insertion at ss is within its budget, but its skew at ss is not (see Open items). The latest pin of that tree is the port 0 clock of the integrator table (``u_tables.u_integrator_ram.u_sram/clk0``).
+The ``clk_core`` insertion at ss is within its budget, but its skew at ss is not (see Open items). At ss the latest pin of that tree is a sequencer word register behind its clock gate (``g_group[3].u_sequencer.g_word[3].word_value[10]``) and the earliest is an SRAM read capture register (``u_tables.breakpoint_3_read_data[23]``). At ff the latest pin is the port 0 clock of the integrator table (``u_tables.u_integrator_ram.u_sram/clk0``).
 
 Forwarded transmit clock
 ------------------------
@@ -232,16 +232,16 @@ The block's constraints write the window at 64 MHz as an input delay against bot
      - ff_n40C_1v95
      - Budget
    * - centre of the data window at the capture flops, against the clock (ns)
-     - +0.294 to +0.592
-     - +0.020 to +0.113
+     - -0.108 to +0.191
+     - -0.141 to -0.024
      - centred in ±2.4
    * - spread of the centres, worst lane (ns)
-     - 0.294 (lane 2)
-     - 0.091 (lane 2)
+     - 0.299 (lane 1)
+     - 0.117 (lane 1)
      - 0.5
    * - spread of the centres, all five lanes (ns)
      - 0.299
-     - 0.093
+     - 0.117
      - 1.0
 
 No receive path fails setup or hold at any corner in the signoff command on the |layout|.
@@ -251,7 +251,7 @@ Transmit lanes
 
 Every ``tx_amp``, ``tx_phase`` and ``tx_valid`` bit is valid at the pins from 4.2 ns before to 4.2 ns after each rising ``clk_tx`` edge at the ``clk_tx`` pin, at both corners. The block's constraints write this as an output delay against ``clk_tx`` of 4.2 ns maximum and -4.2 ns minimum. All bits of a lane change together, and only just after a rising ``clk_core`` edge, also when ``rst_core_n`` falls (llrf interface, Where requests meet).
 
-The transmit outputs must be timed one corner at a time. A session that loads several corners at once gives ``clk_tx`` its slow latency at the fast corner too, and then shows misses on the transmit outputs that a single corner does not. The flow's stage report on the final database, which loads both corners, shows -1.154 ns of setup at ss on all 132 outputs of the |layout| for this reason. Its hold at ff is met there (+0.286 ns).
+The transmit outputs must be timed one corner at a time. A session that loads several corners at once gives ``clk_tx`` its slow latency at the fast corner too, and then shows misses on the transmit outputs that a single corner does not. The flow's stage report on the final database, which loads both corners, shows -1.209 ns of setup at ss on all 132 outputs of the |layout| for this reason. Its hold at ff is met there (+0.283 ns).
 
 .. list-table:: Transmit lanes, |layout|
    :header-rows: 1
@@ -262,22 +262,22 @@ The transmit outputs must be timed one corner at a time. A session that loads se
      - Budget
      - Run
    * - clock spread over the 33 flops of a lane, worst lane (ns)
-     - 0.018
-     - 0.009
+     - 0.013
+     - 0.007
      - 0.6
      - skew report
    * - flop to inverter input, worst lane (ns)
-     - 0.022
-     - 0.011
+     - 0.019
+     - 0.010
      - 0.3
      - skew report
    * - setup slack at the pins, worst output (ns)
-     - 0.451 (``tx_valid[3]``)
-     - 1.143 (``tx_valid[3]``)
+     - 0.405 (``tx_phase[33]``)
+     - 1.121 (``tx_phase[33]``)
      - 0
      - signoff command
 
-Hold at the transmit pins is met at every corner. The signoff command names only the worst output hold of the block (0.213 ns at ff, on ``ahb_hrdata[6]``), so a hold slack of the transmit outputs alone is not available.
+Hold at the transmit pins is met at every corner. The signoff command names only the worst output hold of the block (0.213 ns at ff, on ``ahb_hrdata[10]``), so a hold slack of the transmit outputs alone is not available.
 
 AHB-Lite and events
 -------------------
@@ -322,20 +322,20 @@ These budgets count from the clock at the block's port registers, taken at the r
      - ``hclk``
      - ``clk_tmg``
    * - ss_100C_1v60
-     - 2.601
-     - 2.360
-     - 1.250
-     - 1.039
+     - 2.676
+     - 2.430
+     - 1.396
+     - 1.099
    * - tt_025C_1v80
-     - 1.463
-     - 1.319
-     - 0.709
-     - 0.567
+     - 1.499
+     - 1.339
+     - 0.784
+     - 0.615
    * - ff_n40C_1v95
-     - 0.974
-     - 0.883
-     - 0.482
-     - 0.379
+     - 1.000
+     - 0.888
+     - 0.530
+     - 0.407
 
 The same arrivals apply to every scan port against the clock of its chain, and in ``shift`` to every functional port against the clock of the logic behind it.
 
@@ -435,7 +435,7 @@ The view limits the slew at the address and mask inputs to 0.04 ns, which no cel
 Open items
 ==========
 
-The block is not signed off. The signoff command on the |layout| ended FAIL. Three of its failures were rows of the pending list under which nothing failed any more (load at the SRAM read-data pins, and setup at ss in ``func`` and ``shift``), and those rows are no longer on the list. Setup, hold, load, DRC, LVS and antenna pass on the |layout|. The items below remain open, each with its figure.
+The block is not signed off. The signoff command on the |layout| ended FAIL on one item only, the pending row of the ``clk_rx`` port skew at ss, under which nothing failed any more (0.091 ns against 0.5 ns). That row is no longer on the pending list. Every other check of the signoff command passes on the |layout|, among them setup, hold, clock slew, load, DRC, LVS and antenna. The project's own checks pass except the skew report, which leaves the item below open.
 
 .. list-table:: Open items, |layout|
    :header-rows: 1
@@ -444,20 +444,12 @@ The block is not signed off. The signoff command on the |layout| ended FAIL. Thr
      - Figure
      - Limit
      - Run
-   * - clock slew at tt, ``func`` and ``shift``
-     - 530.79 ps at 1,328 of 7,172 register clock pins behind the receive FIFO entry gates (worst ``g_lane[3].u_rx_lane.g_entry[6].word[4]``), where each gate drives its 33 registers with no tree below it
-     - 150 ps
-     - signoff command
-   * - ``clk_rx`` skew over the receive port registers at ss in ``func``
-     - 0.511 ns over the 167 registers, 3 of them beyond the limit (``g_lane[2].u_rx_lane.fall_data[5]`` at 1.85 ns against the mean 2.36 ns), because the falling-edge capture flops see the tree about 0.15 ns ahead of the rising-edge ones
-     - 0.5 ns
-     - signoff command
    * - ``clk_core`` skew at ss
-     - 0.960 ns, latest ``u_tables.u_integrator_ram.u_sram/clk0`` at 3.256 ns, earliest 2.296 ns (0.320 ns at ff)
+     - 0.722 ns, latest ``g_group[3].u_sequencer.g_word[3].word_value[10]`` at 3.194 ns, earliest ``u_tables.breakpoint_3_read_data[23]`` at 2.472 ns (0.273 ns at ff)
      - 0.7 ns
      - skew report
 
-The changes made to the floorplan and the clock trees for the next layout are given in the run record Closure of the fourth layout, section Fifth layout. Two further things are not checked by the sign-off. Scan capture has no constraints of its own and is not timed, and current density in the supply grid is not judged.
+The clock stage balances the clock gates and the outer sub-trees on its placement estimate, which charges the wide, double-spaced met3 and met4 wires of the trunk at the met3 capacitance. After routing the registers of the main band therefore arrive 0.26 ns earlier on average than the estimate, while the gated registers arrive within 0.04 ns of it, so all 512 gated registers come last (2.7 to 3.0 ns against 2.3 to 2.6 ns for the band). The cause and the change planned for the next layout, which balances the gates to 0.25 ns ahead of the middle register, are given in the run record Closure of the fourth layout, section Seventh layout. Two further things are not checked by the sign-off. Scan capture has no constraints of its own and is not timed, and current density in the supply grid is not judged.
 
 Hand-off views
 ==============
