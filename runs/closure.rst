@@ -198,3 +198,61 @@ Result
 ``signoff run`` gave ``SIGNOFF FAIL llrf (not signed off): 27 passed; failed: clocks``, and the one item that failed under clocks was the pending row of the receive port skew, which nothing failed under any more (``remove the row``). Every other check passed, DRC (0 violations, 1,368 s) and LVS among them. The own checks passed except the skew report, with ``skew 0.722 ns FAIL (budget 0.700 ns)`` at ss: earliest ``u_tables.breakpoint_3_read_data[23]`` at 2.472 ns, latest ``g_group[3].u_sequencer.g_word[3].word_value[10]`` at 3.194 ns.
 
 The routed arrivals, against the tree stage's estimate of the same database, show the cause of the remaining skew. The band registers came 0.26 ns earlier on average (0.15 to 0.42 ns), the outer registers 0.32 ns, the SRAM pins 0.22 ns and the transmit flops 0.30 ns, while the gated registers came within 0.04 ns of the estimate. On the band's path the input buffer, a spine driver and a tap took 0.07, 0.12 and 0.06 ns less than estimated: the estimate charges the trunk's wide, double-spaced met3 and met4 wires at the met3 capacitance (0.293 pF estimated, 0.219 pF extracted on the input net). The gates had been balanced to the estimated middle, so all 512 gated registers came last, 2.7 to 3.0 ns against a band at 2.3 to 2.6 ns. The next layout balances the gates to 0.25 ns ahead of the middle register.
+
+Eighth layout
+=============
+
+RTL 78dae99, flow 4def630: the seventh layout's flow with the sequencer gates balanced to 0.25 ns ahead of the middle register. ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean checkout, 2 h 7 min from synthesis to the last own check. This is release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check or figure
+     - Seventh layout
+     - Eighth layout
+   * - clock tree, clk_core at ss, placement estimate (ns)
+     - 2.634 to 3.024
+     - 2.415 to 3.024
+   * - global route, overflow, clk_core setup / hold (ns)
+     - 0, +0.053 / +0.057
+     - 0, +0.064 / +0.052
+   * - global route, clk_core at ss (ns)
+     - 2.439 to 3.004
+     - 2.371 to 2.843
+   * - detailed route, clk_core setup / hold (ns), flow extraction
+     - +0.248 / +0.026
+     - -0.014 / -0.000 (one endpoint each)
+   * - detailed route, clk_core at ss (ns), flow extraction
+     - 2.248 to 2.999
+     - 2.254 to 2.761
+   * - ECO
+     - 90 cells, clk_core +0.244 / +0.030
+     - 95 cells (9 added), clk_core +0.182 / +0.032, 0 router violations, 0 open nets
+   * - setup at ss, ``func`` / ``shift`` (ns)
+     - +0.124 / +1.044
+     - -0.021 (1 endpoint) / +1.202
+   * - hold, worst corner (ns)
+     - +0.033
+     - +0.030 (ff)
+   * - receive port skew at ss (ns)
+     - 0.091
+     - 0.093
+   * - clk_core skew at ss, sign-off / skew report (ns)
+     - 0.687 / 0.722
+     - 0.587 / 0.702
+   * - clk_core insertion at ss / ff, skew report (ns)
+     - 3.194 / 1.183
+     - 3.182 / 1.175
+   * - IR drop VDD / VSS
+     - 0.268% / 0.248%
+     - 0.268% / 0.248%
+   * - utilization
+     - 47.97%
+     - 47.98%
+   * - DRC, LVS, antenna
+     - pass
+     - pass
+
+``signoff run`` gave ``SIGNOFF FAIL llrf (not signed off): 27 passed; failed: slack``. The one failing item was ``setup/func/ss_100C_1v60: -0.021299 ns (at least 0), u_ahb_bridge.copy_addr[7]$_DFFE_PP_/Q to g_group[3].u_sequencer.amp_acc[36]$_DFFE_PN0P_/D; 1 of 14746 endpoints miss``. The launch register sits in the band (clock at 2.795 ns), and the path is a register write that crosses to the east group with 10.85 ns of data path. The ECO stage saw the block on the route stage's own extraction, where clk_core had +0.182 ns after its repair, and the sign-off extracts the slow corner with maximum RC. The ECO's setup margin of 0.05 ns did not cover that difference. The next ECO round reads the sign-off's slow extraction in place of the flow's, as the sign-off's closing notes give for an ECO.
+
+The own checks passed except the skew report at ss: ``skew 0.702 ns FAIL (budget 0.700 ns)``, earliest ``u_tables.breakpoint_3_read_data[23]`` at 2.481 ns, latest ``u_tables.u_integrator_ram.u_sram/clk0`` at 3.182 ns. The gated registers are no longer the latest. This is the third well-founded fix that misses the skew target (0.960 ns with the bisected tree on the fifth layout, 0.722 ns with the balance in rounds on the seventh, 0.702 ns here), so it stays in ``signoff/pending`` with its best figure. What limits it is that the clock stage balances on the placement estimate, which misjudges the routed trunk and the long wires to the SRAM clock pins by 0.2 to 0.3 ns. Balancing again on the global route's parasitics, or a small clock ECO on the routed database, is the next attempt.

@@ -115,5 +115,14 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 0
      - 0 (signoff drc passed)
      - 0.554
+   * - eighth layout, gates balanced for the routed trunk, make signoff on a clean checkout, release 1.0 (closure.rst)
+     - 78dae99, flow 4def630
+     - full sign-off, GDS
+     - -0.021
+     - -0.021
+     - +0.030
+     - 0
+     - 0 (signoff drc passed)
+     - 0.555
 
-``runs/signoff.csv`` is written by the signoff command (``signoff run signoff/llrf.toml --record``) from the fifth layout's run, and its check ``record`` compares later runs with it.
+``runs/signoff.csv`` is written by the signoff command (``signoff run signoff/llrf.toml --record``) from the eighth layout's run, and its check ``record`` compares later runs with it.
