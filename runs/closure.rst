@@ -132,7 +132,7 @@ RTL 78dae99, flow 3cf5ed1. ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on 
 Receive port skew
 -----------------
 
-The diagnosis on the sixth layout was wrong. Sign-off holds every register on a receive port path within 0.5 ns of the mean ``clk_rx`` arrival over all its registers, and that mean (2.404 ns at ss) is set by the 1,320 FIFO entry registers behind their clock gates, which arrive at 2.54 ns. The capture flops arrived at 1.85 to 1.92 ns (falling edge) and 1.99 to 2.09 ns (rising edge), measured by the signoff helper's own arrival function on the sixth layout with the sign-off's ss extraction. The data window was early as well: the skew report gave the window centre 0.30 to 0.71 ns after the clock at the flops at ss.
+The diagnosis on the sixth layout was wrong. Sign-off holds every register on a receive port path within 0.5 ns of the mean ``clk_rx`` arrival over all its registers, and that mean (2.404 ns at ss) is set by the 1,320 FIFO entry registers behind their clock gates, which arrive at 2.54 ns. The capture flops arrived at 1.85 to 1.92 ns (falling edge) and 1.99 to 2.09 ns (rising edge), measured with the arrival function of the signoff command's SDC library on the sixth layout with the sign-off's ss extraction. The data window was early as well: the skew report gave the window centre 0.30 to 0.71 ns after the clock at the flops at ss.
 
 The clock stage now gives the capture flops of each leaf and clock edge a clkbuf_8 of their own below the leaf, and more in front of it, until they are within 0.1 ns of the ``clk_rx`` mean on the estimate (162 flops in 36 groups, worst 0.12 ns from the mean at the tree stage).
 
