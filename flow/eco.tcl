@@ -16,10 +16,15 @@ set block [ord::get_db_block]
 set eco_setup_margin 0.05
 set eco_hold_margin 0.02
 
-# The route stage's own extraction is read here, because extract_parasitics first rewrites
-# every wire of the database as joined paths (odb orderWires). The detailed router reads a
+# Sign-off's extraction of the routed database is read, maximum RC at ss and minimum at ff.
+# On the eighth layout the repair ran on the route stage's own extraction, where the worst
+# clk_core path had +0.182 ns, and sign-off read -0.021 ns on the same path. The
+# extraction is not made in this session, because extract_parasitics first rewrites every
+# wire of the database as joined paths (odb orderWires), and the detailed router reads a
 # turn into an extended end of such a path as one diagonal segment and stops (DRT-1010).
-read_spef $build/12_route.spef
+set route_rc $build/route_parasitics/parasitics
+read_spef -corner ss $route_rc/ss_100C_1v60.spef
+read_spef -corner ff $route_rc/ff_n40C_1v95.spef
 puts "before the ECO:"
 report_worst_slack -max
 report_worst_slack -min
@@ -45,6 +50,89 @@ foreach inst [$block getInsts] {
 
 # the router follows every change from here on
 global_route -start_incremental
+
+# SRAM clock pins on the routed extraction
+# The clock stage balances the SRAM clock pins on the placement estimate, and the routed
+# wires make them later. On the eighth layout they came 0.12 to 0.41 ns after the middle
+# register at ss, the latest pins of clk_core (skew 0.702 ns). A balance buffer in front
+# of a pin's driver is taken out while the pin is later than the middle register by more
+# than half of that buffer's delay, so that each removal brings the pin nearer the middle.
+# Arrivals are measured as in the skew report, late, of the edge that the setup check uses.
+proc setup_edge {pin} {
+  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+  set edge_name ""
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] eq "setup"} {
+      set edge_name [[lindex [$edge timing_arcs] 0] from_edge_name]
+      break
+    }
+  }
+  $edges finish
+  return $edge_name
+}
+
+proc late_arrival {pin edge} {
+  set clock [sta::find_clock clk_core]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $edge max]
+  if {$path eq "NULL"} {
+    error "eco: no $edge arrival of clk_core at [get_full_name $pin]"
+  }
+  return [expr {([$path arrival] - [$clock time $edge]) * 1e9}]
+}
+
+proc remove_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  foreach term [$output getITerms] {
+    if {[$term getInst] eq $buffer} continue
+    $term disconnect
+    $term connect $input
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+set sram_clock_pins {}
+set register_clock_pins {}
+foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+  # an unused SRAM port's clock pin is tied to a constant
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} continue
+  set edge [setup_edge $pin]
+  if {$edge eq ""} continue
+  if {[string match sky130_sram_* [get_property [$pin instance] ref_name]]} {
+    lappend sram_clock_pins $pin $edge
+  } else {
+    lappend register_clock_pins $pin $edge
+  }
+}
+set removed_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+  # arrivals are read from the graph, so it is timed again first
+  sta::worst_slack_cmd max
+  set register_times [lsort -real [lmap {pin edge} $register_clock_pins {late_arrival $pin $edge}]]
+  set middle_time [lindex $register_times [expr {[llength $register_times] / 2}]]
+  set removed 0
+  foreach {pin edge} $sram_clock_pins {
+    set late [expr {[late_arrival $pin $edge] - $middle_time}]
+    set name [get_full_name $pin]
+    set split [string last / $name]
+    set term [[$block findInst [string range $name 0 [expr {$split - 1}]]] findITerm [string range $name [expr {$split + 1}] end]]
+    set driver [[[$term getNet] getFirstOutput] getInst]
+    set balance [[[$driver findITerm A] getNet] getFirstOutput]
+    if {$balance eq "NULL" || ![string match *_balance* [[$balance getInst] getName]]} continue
+    set balance [$balance getInst]
+    set delay [expr {[late_arrival [get_pins [$driver getName]/A] $edge] - [late_arrival [get_pins [$balance getName]/A] $edge]}]
+    if {$late <= $delay / 2} continue
+    puts [format "eco: round %d, %s %+.3f ns from the middle register, %s (%.3f ns) taken out" \
+      $round $name $late [$balance getName] $delay]
+    remove_buffer $balance
+    incr removed
+  }
+  if {$removed == 0} break
+  incr removed_buffers $removed
+}
+puts "eco: $removed_buffers balance buffers taken out in front of SRAM clock pins"
 
 # antenna nets into SRAM inputs
 # A long wire into an SRAM input, whose pin counts only 0.06 um2 of gate, broke the
@@ -285,6 +373,7 @@ proc net_pieces {net} {
 }
 
 # no change, no route
+incr changed_cells $removed_buffers
 if {$changed_cells == 0} {
   global_route -end_incremental
   puts "eco: the repair changed no cell, so the routed database passes through"
@@ -318,7 +407,7 @@ foreach net [$block getNets] {
     incr destroyed
   }
 }
-puts "eco: $changed_cells cells added, resized or moved ($added_cells added); [dict size $reroute] nets changed, $destroyed nets routed again"
+puts "eco: $changed_cells cells added, resized, moved or taken out ($added_cells added, $removed_buffers taken out); [dict size $reroute] nets changed, $destroyed nets routed again"
 global_route -end_incremental -congestion_report_file $build/reports/12_eco_congestion.rpt
 
 # The router can stop with DRT-1231 on a pin of a net that it had kept as stored, next to

@@ -13,7 +13,7 @@ FLOW_ENV := BUILD=$(FLOW_OUT) THREADS=$(THREADS) DESIGN_JSON=$(DESIGN_JSON) CAV_
 
 .PHONY: flow synth scan floorplan taps pdn place repair detail-place scan-stitch timing-report image ci-flow check-floorplan check-floorplan-bad FORCE
 .PHONY: check-scan scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad
-.PHONY: cts global-route route eco final routed-image
+.PHONY: cts global-route route route-parasitics eco final routed-image
 
 flow: timing-report image
 
@@ -127,9 +127,23 @@ $(STAMPS)/route: $(FLOW_OUT)/11_global_route.odb FORCE
 $(FLOW_OUT)/12_route.odb: $(STAMPS)/route
 	$(call run_openroad,flow/detail_route.tcl,$(basename $@).log)
 
-# timing ECO on the routed database, with the route stage's extraction
-$(STAMPS)/eco: $(FLOW_OUT)/12_route.odb FORCE
-	$(call stamp,sha256sum flow/eco.tcl flow/summary.tcl $(STAGE_INPUTS) $(FLOW_OUT)/12_route.odb $(FLOW_OUT)/12_route.spef)
+# sign-off extraction of the routed database, at every corner
+ROUTE_RC := $(FLOW_OUT)/route_parasitics
+
+$(STAMPS)/route-parasitics: $(FLOW_OUT)/12_route.odb FORCE
+	$(call stamp,sha256sum signoff/llrf.toml signoff/llrf.limits.toml $(FLOW_OUT)/12_route.odb && signoff --version)
+
+$(ROUTE_RC)/done: $(STAMPS)/route-parasitics
+	signoff run signoff/llrf.toml --only parasitics -D layout=$(FLOW_OUT)/12_route.odb --out $(ROUTE_RC) \
+	  > $(FLOW_OUT)/route_parasitics.log 2>&1 || { tail -30 $(FLOW_OUT)/route_parasitics.log; exit 1; }
+	grep -q 'SIGNOFF PARTIAL' $(FLOW_OUT)/route_parasitics.log || { tail -30 $(FLOW_OUT)/route_parasitics.log; exit 1; }
+	test -s $(ROUTE_RC)/parasitics/ss_100C_1v60.spef
+	test -s $(ROUTE_RC)/parasitics/ff_n40C_1v95.spef
+	touch $@
+
+# timing ECO on the routed database, with the sign-off extraction of it
+$(STAMPS)/eco: $(FLOW_OUT)/12_route.odb $(ROUTE_RC)/done FORCE
+	$(call stamp,sha256sum flow/eco.tcl flow/summary.tcl $(STAGE_INPUTS) $(FLOW_OUT)/12_route.odb $(FLOW_OUT)/12_route.spef $(ROUTE_RC)/parasitics/*_*.spef)
 
 $(FLOW_OUT)/12_eco.odb: $(STAMPS)/eco
 	$(call run_openroad,flow/eco.tcl,$(basename $@).log)
@@ -181,6 +195,7 @@ image: $(FLOW_OUT)/placed.png
 cts: $(FLOW_OUT)/10_cts.odb
 global-route: $(FLOW_OUT)/11_global_route.odb
 route: $(FLOW_OUT)/12_route.odb
+route-parasitics: $(ROUTE_RC)/done
 eco: $(FLOW_OUT)/12_eco.odb
 final: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.v
 routed-image: $(FLOW_OUT)/routed.png

@@ -2,9 +2,14 @@ include = "signoff/llrf.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's ECO stage reads this run's extraction of the routed database
+# (-D layout=build/llrf/12_route.odb --only parasitics)
+[vars]
+layout = "build/llrf/final.odb"
+
 [files]
 synth = "build/llrf/1_synth.v"
-odb = "build/llrf/final.odb"
+odb = "$layout"
 gds = "build/llrf/final.gds"
 
 [[mode]]
