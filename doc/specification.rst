@@ -428,6 +428,8 @@ The registers outside the band (about 240, such as the bridge's core side at the
 
 After the tree is built, the stage times it on the placement estimate and balances it in rounds. In each round every SRAM pin, gate or outer group whose mean arrival is more than 0.1 ns ahead of the middle register gets one clkbuf_8 in front of it, which adds 0.15 to 0.35 ns depending on the wire that it takes over, and the tree is timed again. The gates are balanced to 0.25 ns ahead of the middle register instead, because the estimate charges the trunk's wide, double-spaced wires at the met3 capacitance, and the routed trunk comes about 0.26 ns faster than estimated at the band registers but not at the gated ones. The insertion delay is then about 0.04 + 0.42 + 0.8 + 0.6 + 0.45 + 0.35 = 2.7 ns at ss on the placement estimate for a band register.
 
+The long wires from the taps to the SRAM clock pins are later on the routed block than on the estimate. On the sign-off extraction of the eighth routed layout the SRAM pins came 0.13 to 0.46 ns after the middle register at ss and were the latest pins of the tree. The ECO stage therefore times the SRAM pins again on that extraction and takes out a balance buffer in front of a pin while the pin is later than the middle register by more than half of that buffer's delay. On the eighth routed layout this took out 14 of the 19 balance buffers and left the SRAM pins between 0.09 ns ahead of and 0.05 ns after the middle register.
+
 ``clk_rx`` is built by the tree builder over the capture flops, the pointer synchronizers and the FIFO entry gates, each gate with a sub-tree of its own, and has an insertion delay of at most 3.0 ns. The port budgets count from the mean arrival over all ``clk_rx`` registers, which the 1,320 FIFO entry registers behind their gates dominate, and sign-off holds every capture flop within 0.5 ns of that mean. The capture flops of each leaf and clock edge therefore get a clkbuf_8 of their own below the leaf, and more in front of it, in the same rounds, until they are within 0.1 ns of the mean on the estimate. The receive data are delayed where needed so that the data-to-clock offset at the capture flops is centred in the window of ±2.4 ns, with a spread of at most 0.5 ns within a lane and 1.0 ns across all five. ``hclk`` and ``clk_tmg`` drive small local trees at the north edge.
 
 Power
