@@ -2,11 +2,11 @@
 llrf integration notes
 ======================
 
-.. |layout| replace:: eighth layout
+.. |layout| replace:: ninth layout
 
 ``llrf`` is delivered to the chip as a hard macro. It is one flat sky130hd block with seven SRAM macros inside, timed in the ``func`` mode at ss_100C_1v60 with a ``clk_core`` period of 12.0 ns and closed on hold at ff_n40C_1v95. Its function, ports and registers are given in the Kefalonia-LLRF block plan and in the llrf interface.
 
-Requirements in these notes hold for every layout of the block. Figures measured on a layout are those of the |layout| (commit 4def630, RTL 78dae99), which is release 1.0, built by ``make signoff`` from a clean checkout, and every table that holds such figures names that run. The run that made each figure is named with it: the signoff command (``signoff run signoff/llrf.toml``), the project's skew report on the final layout with the sign-off's parasitics, or the flow's own stage report.
+Requirements in these notes hold for every layout of the block. Figures measured on a layout are those of the |layout| (commit e99340b, RTL 78dae99), which is release 1.1, built by ``make signoff`` from a clean checkout, and every table that holds such figures names that run. The run that made each figure is named with it: the signoff command (``signoff run signoff/llrf.toml``), the project's skew report on the final layout with the sign-off's parasitics, or the flow's own stage report.
 
 Outline
 =======
@@ -102,7 +102,7 @@ The met5 straps are 1.6 um wide and run the full width of the die. Each net has 
 Static drop
 -----------
 
-The static drop on each rail must stay within 3% of the supply. The signoff command analyses the drop with every supply pin of the block held at the ideal supply, so all 124 ``VDD`` and 126 ``VSS`` pins on both edges are the feed points that its figures assume. The signoff configuration names no other sources. The analysis runs at tt_025C_1v80 in ``func`` with the power of the bench workload at the clock periods of the limits, 106.5 mW in all. Of this, 53.9 mW is the seven SRAMs, counted as their Liberty power plus the 5 mW for each macro that the sign-off adds, so the power, the currents and the drop are estimates. A feed from one edge alone has not been analysed.
+The static drop on each rail must stay within 3% of the supply. The signoff command analyses the drop with every supply pin of the block held at the ideal supply, so all 124 ``VDD`` and 126 ``VSS`` pins on both edges are the feed points that its figures assume. The signoff configuration names no other sources. The analysis runs at tt_025C_1v80 in ``func`` with the power of the bench workload at the clock periods of the limits, 106.4 mW in all. Of this, 53.9 mW is the seven SRAMs, counted as their Liberty power plus the 5 mW for each macro that the sign-off adds, so the power, the currents and the drop are estimates. A feed from one edge alone has not been analysed.
 
 The chip grid takes what the block leaves of the 3% (54 mV at 1.80 V) up to the feed points. The rail currents are the sums of the currents through the feed-pin segments in the current file of the same analysis.
 
@@ -116,17 +116,17 @@ The chip grid takes what the block leaves of the 3% (54 mV at 1.80 V) up to the 
      - Share of the 3% used by the block
      - Left for the chip grid
    * - ``VDD``
-     - 32.35 / 26.84 / 59.18
+     - 32.30 / 26.80 / 59.10
      - 2.81
-     - 4.83 mV at ``u_tables.u_integrator_ram.u_sram`` (849.79, 271.25)
+     - 4.82 mV at ``u_tables.u_integrator_ram.u_sram`` (849.79, 271.25)
      - 0.27%
      - 2.73% (49.2 mV)
    * - ``VSS``
-     - 32.55 / 26.63 / 59.18
+     - 32.51 / 26.59 / 59.10
      - 2.57
-     - 4.46 mV at ``u_tables.u_integrator_ram.u_sram`` (849.79, 271.25)
+     - 4.45 mV at ``u_tables.u_integrator_ram.u_sram`` (849.79, 271.25)
      - 0.25%
-     - 2.75% (49.5 mV)
+     - 2.75% (49.6 mV)
 
 Rail currents at the ss and ff corners and in ``shift`` are not available. Current density in the grid is not judged by the sign-off.
 
@@ -176,26 +176,26 @@ The insertion delay is the latest clock arrival at the register clock pins of th
      - Run
    * - ``clk_core``
      - (1,253.73, 1.00)
-     - 3.182, earliest 2.481, skew 0.702
-     - 1.175, earliest 0.911, skew 0.264
+     - 3.036, earliest 2.482, skew 0.554
+     - 1.126, earliest 0.909, skew 0.216
      - 3.5, skew 0.7
      - skew report
    * - ``clk_rx``
      - (1.00, 853.74)
-     - 2.620 at the capture flops, earliest 2.448
-     - 0.994, earliest 0.912
+     - 2.618 at the capture flops, earliest 2.445
+     - 0.994, earliest 0.911
      - 3.0
      - skew report
    * - ``clk_tx``
      - (2,844.90, 865.30)
-     - ``clk_core`` at the inverter input 2.881
-     - 1.084
+     - ``clk_core`` at the inverter input 2.876
+     - 1.081
      -
      - skew report
    * - ``hclk``
      - (935.41, 1,728.04)
-     - 1.389, earliest 1.310
-     - 0.555, earliest 0.516
+     - 1.387, earliest 1.308
+     - 0.554, earliest 0.516
      -
      - flow stage report
    * - ``clk_tmg``
@@ -205,7 +205,7 @@ The insertion delay is the latest clock arrival at the register clock pins of th
      -
      - flow stage report
 
-The ``clk_core`` insertion at ss is within its budget, but its skew at ss is not (see Open items). At both corners the latest pin of that tree is the port 0 clock of the integrator table (``u_tables.u_integrator_ram.u_sram/clk0``). The earliest is an SRAM read capture register at ss (``u_tables.breakpoint_3_read_data[23]``) and a sequencer word register at ff (``g_group[0].u_sequencer.g_word[2].word_value[7]``).
+The ``clk_core`` insertion and skew are within their budgets at both corners. The latest pin of that tree is a register of the register file (``u_registers.gain_c[3]`` at ss, ``u_registers.gain_c[9]`` at ff). The earliest is an SRAM read capture register at ss (``u_tables.breakpoint_3_read_data[23]``) and a sequencer word register at ff (``g_group[0].u_sequencer.g_word[2].word_value[7]``). The SRAM clock pins are no longer the latest pins of the tree, because the ECO stage takes out balance buffers in front of the SRAM clock pins that are late on the sign-off's extraction of the routed database (14 of 19 on the |layout|).
 
 Forwarded transmit clock
 ------------------------
@@ -232,16 +232,16 @@ The block's constraints write the window at 64 MHz as an input delay against bot
      - ff_n40C_1v95
      - Budget
    * - centre of the data window at the capture flops, against the clock (ns)
-     - -0.104 to +0.199
-     - -0.139 to -0.021
+     - -0.102 to +0.210
+     - -0.138 to -0.018
      - centred in ±2.4
    * - spread of the centres, worst lane (ns)
-     - 0.304 (lane 1)
-     - 0.118 (lane 1)
+     - 0.312 (lane 1)
+     - 0.120 (lane 1)
      - 0.5
    * - spread of the centres, all five lanes (ns)
-     - 0.304
-     - 0.118
+     - 0.312
+     - 0.120
      - 1.0
 
 No receive path fails setup or hold at any corner in the signoff command on the |layout|.
@@ -251,7 +251,7 @@ Transmit lanes
 
 Every ``tx_amp``, ``tx_phase`` and ``tx_valid`` bit is valid at the pins from 4.2 ns before to 4.2 ns after each rising ``clk_tx`` edge at the ``clk_tx`` pin, at both corners. The block's constraints write this as an output delay against ``clk_tx`` of 4.2 ns maximum and -4.2 ns minimum. All bits of a lane change together, and only just after a rising ``clk_core`` edge, also when ``rst_core_n`` falls (llrf interface, Where requests meet).
 
-The transmit outputs must be timed one corner at a time. A session that loads several corners at once gives ``clk_tx`` its slow latency at the fast corner too, and then shows misses on the transmit outputs that a single corner does not. The flow's stage report on the final database, which loads both corners, shows -1.188 ns of setup at ss on all 132 outputs of the |layout| for this reason. Its hold at ff is met there (+0.294 ns).
+The transmit outputs must be timed one corner at a time. A session that loads several corners at once gives ``clk_tx`` its slow latency at the fast corner too, and then shows misses on the transmit outputs that a single corner does not. The flow's stage report on the final database, which loads both corners, shows -1.187 ns of setup at ss on all 132 outputs of the |layout| for this reason. Its hold at ff is met there (+0.295 ns).
 
 .. list-table:: Transmit lanes, |layout|
    :header-rows: 1
@@ -267,12 +267,12 @@ The transmit outputs must be timed one corner at a time. A session that loads se
      - 0.6
      - skew report
    * - flop to inverter input, worst lane (ns)
-     - 0.020
+     - 0.019
      - 0.010
      - 0.3
      - skew report
    * - setup slack at the pins, worst output (ns)
-     - 0.413 (``tx_phase[33]``)
+     - 0.414 (``tx_phase[33]``)
      - 1.123 (``tx_phase[33]``)
      - 0
      - signoff command
@@ -322,20 +322,20 @@ These budgets count from the clock at the block's port registers, taken at the r
      - ``hclk``
      - ``clk_tmg``
    * - ss_100C_1v60
-     - 2.644
-     - 2.425
-     - 1.399
+     - 2.648
+     - 2.423
+     - 1.398
      - 1.102
    * - tt_025C_1v80
-     - 1.482
-     - 1.335
-     - 0.786
+     - 1.484
+     - 1.334
+     - 0.785
      - 0.614
    * - ff_n40C_1v95
      - 0.988
-     - 0.886
+     - 0.885
      - 0.530
-     - 0.406
+     - 0.407
 
 The same arrivals apply to every scan port against the clock of its chain, and in ``shift`` to every functional port against the clock of the logic behind it.
 
@@ -435,9 +435,9 @@ The view limits the slew at the address and mask inputs to 0.04 ns, which no cel
 Open items
 ==========
 
-The block is not signed off. The signoff command on the |layout| ended ``SIGNOFF FAIL`` with 27 checks passed and one failed, the slack check, in which a single setup endpoint misses. Every other check of the signoff command passes on the |layout|, among them hold, clocks, electrical, IR drop, DRC, LVS and antenna. The project's own checks pass except the skew report. The two items below are open.
+No item is open, and the block is signed off by the signoff command on the |layout| (``make signoff THREADS=8 SIGNOFF_FLAGS=--record``). That run ended ``SIGNOFF PASS llrf: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record``. The project's own checks passed in the same run, among them the skew report at both corners, the utilization (47.98%), the scan chain check, the scan shift of all 16 chains and the four-state reset simulation. The table gives the smallest margins of that run.
 
-.. list-table:: Open items, |layout|
+.. list-table:: Smallest margins, |layout|
    :header-rows: 1
 
    * - Item
@@ -445,17 +445,25 @@ The block is not signed off. The signoff command on the |layout| ended ``SIGNOFF
      - Limit
      - Run
    * - setup in ``func`` at ss
-     - -0.021 ns from ``u_ahb_bridge.copy_addr[7]`` to ``g_group[3].u_sequencer.amp_acc[36]``, 1 of 14,746 endpoints
+     - +0.009 ns from ``u_ahb_bridge.copy_addr[7]`` to ``u_ahb_bridge.response_data[1]``
+     - 0 ns
+     - signoff command (slack check)
+   * - setup in ``shift`` at ss
+     - +1.270 ns
+     - 0 ns
+     - signoff command (slack check)
+   * - hold, worst corner
+     - +0.031 ns at ff, from ``g_lane[4].u_rx_lane.restart_done`` to the scan input of ``g_lane[3].u_rx_lane.g_entry[3].word[28]``
      - 0 ns
      - signoff command (slack check)
    * - ``clk_core`` skew at ss
-     - 0.702 ns, earliest ``u_tables.breakpoint_3_read_data[23]`` at 2.481 ns, latest ``u_tables.u_integrator_ram.u_sram/clk0`` at 3.182 ns (0.264 ns at ff)
+     - 0.554 ns (0.216 ns at ff)
      - 0.7 ns
      - skew report
 
-The failing setup path is a register write from the bridge in the main band to a sequencer accumulator of the east group, with 10.85 ns of data path. The ECO stage repairs timing on the flow's own extraction, on which ``clk_core`` had +0.182 ns of setup slack at ss after the repair (flow stage report on the final database). The sign-off extracts the slow corner with maximum RC, and on that extraction the path misses by 0.021 ns. The ECO's setup margin did not cover the difference between the two extractions.
+The setup margin in ``func`` is small. The ECO stage repairs setup with a margin of 0.05 ns on the sign-off's extraction of the routed database, but it times the nets that it changes with wire-load models, because they have no extracted parasitics in that session. After the ECO route the sign-off read +0.009 ns on this path, which starts at the same launch register as the path that failed on the eighth layout. The ECO and its limits are described in the run record Closure of the fourth layout, section Ninth layout.
 
-The clock stage now balances the sequencer clock gates 0.25 ns ahead of the middle register, and the gated registers are no longer the latest pins of the tree. The skew is still set by the placement estimate on which the stage balances, since that estimate misjudges the routed trunk and the long wires to the SRAM clock pins by 0.2 to 0.3 ns. The causes of both items and the next steps are given in the run record Closure of the fourth layout, section Eighth layout. Two further things are not checked by the sign-off. Scan capture has no constraints of its own and is not timed, and current density in the supply grid is not judged.
+Two things are not checked by the sign-off. Scan capture has no constraints of its own and is not timed, and current density in the supply grid is not judged.
 
 Hand-off views
 ==============

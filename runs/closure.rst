@@ -256,3 +256,83 @@ RTL 78dae99, flow 4def630: the seventh layout's flow with the sequencer gates ba
 ``signoff run`` gave ``SIGNOFF FAIL llrf (not signed off): 27 passed; failed: slack``. The one failing item was ``setup/func/ss_100C_1v60: -0.021299 ns (at least 0), u_ahb_bridge.copy_addr[7]$_DFFE_PP_/Q to g_group[3].u_sequencer.amp_acc[36]$_DFFE_PN0P_/D; 1 of 14746 endpoints miss``. The launch register sits in the band (clock at 2.795 ns), and the path is a register write that crosses to the east group with 10.85 ns of data path. The ECO stage saw the block on the route stage's own extraction, where clk_core had +0.182 ns after its repair, and the sign-off extracts the slow corner with maximum RC. The ECO's setup margin of 0.05 ns did not cover that difference. The next ECO round reads the sign-off's slow extraction in place of the flow's, as the sign-off's closing notes give for an ECO.
 
 The own checks passed except the skew report at ss: ``skew 0.702 ns FAIL (budget 0.700 ns)``, earliest ``u_tables.breakpoint_3_read_data[23]`` at 2.481 ns, latest ``u_tables.u_integrator_ram.u_sram/clk0`` at 3.182 ns. The gated registers are no longer the latest. This is the third well-founded fix that misses the skew target (0.960 ns with the bisected tree on the fifth layout, 0.722 ns with the balance in rounds on the seventh, 0.702 ns here), so it stays in ``signoff/pending`` with its best figure. What limits it is that the clock stage balances on the placement estimate, which misjudges the routed trunk and the long wires to the SRAM clock pins by 0.2 to 0.3 ns. Balancing again on the global route's parasitics, or a small clock ECO on the routed database, is the next attempt.
+
+Ninth layout
+============
+
+RTL 78dae99, flow e99340b: the eighth layout's flow up to the detailed route, with two changes in the ECO stage. ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean checkout. The stages up to the detailed route gave the eighth layout's files again (synthesized netlist and global-route report identical), so the routed database is the eighth's.
+
+ECO on the sign-off's extraction
+--------------------------------
+
+A new stage, ``make route-parasitics``, runs ``signoff run signoff/llrf.toml --only parasitics`` on ``12_route.odb``, and the ECO reads its SPEF with maximum RC at ss and minimum RC at ff, in place of the route stage's own extraction. On that extraction the routed database reads clk_core -0.113 ns at ss (3 endpoints) before the repair, where the route stage's own extraction read -0.014 ns. The extraction takes 75 s.
+
+SRAM clock pins
+---------------
+
+On the same extraction the ten used SRAM clock pins came 0.131 to 0.462 ns after the middle register at ss (late arrival of the setup edge, as in the skew report), and ``u_tables.u_integrator_ram.u_sram/clk0`` was the latest pin of clk_core. The clock stage had balanced them on the placement estimate, which misjudges their long wires from the taps. The ECO now takes out a balance buffer in front of an SRAM pin's driver while the pin is later than the middle register by more than half of that buffer's delay, and times the tree again after each round:
+
+::
+
+   eco: round 1, u_tables.u_integrator_ram.u_sram/clk0 +0.462 ns from the middle register, sram_clock_4_balance_ (0.210 ns) taken out
+   eco: round 2, u_tables.u_integrator_ram.u_sram/clk0 +0.246 ns from the middle register, sram_clock_4_balance (0.353 ns) taken out
+   eco: 14 balance buffers taken out in front of SRAM clock pins
+   eco: 147 cells added, resized, moved or taken out (9 added, 14 taken out); 389 nets changed, 70501 nets routed again
+   eco: 0 router violations, 0 open nets
+
+The SRAM pins then lay between 2.677 and 2.811 ns against registers at 2.475 to 3.054 ns (middle 2.762 ns) on the routed database. Two earlier versions of the step were stopped during their detailed route. The first measured the midway arrival of the launch edge, as the signoff command's SDC library gives it, which put the integrator table's clk0 0.26 ns nearer the middle than the skew report does. The second read the arrivals without timing the graph again between rounds, saw the same arrival in the second round and took out a second buffer on five pins. The stage now measures as the skew report does and times the graph at the start of each round.
+
+The repair ran with the setup margin of 0.05 ns and reached +0.081 ns for clk_core in its own view, in which the nets that it changed are timed with wire-load models (EST-0027), since they have no extracted or estimated parasitics in that session. After the route, the sign-off read +0.009 ns on a different endpoint of the same launch register. The margin left is small, and it is a known weakness of this ECO that it does not see its own changed nets as routed.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check or figure
+     - Eighth layout
+     - Ninth layout
+   * - ECO input, clk_core setup / hold (ns)
+     - -0.014 / -0.000, flow extraction
+     - -0.113 / +0.014, sign-off extraction
+   * - ECO
+     - 95 cells (9 added), clk_core +0.182 / +0.032
+     - 147 cells (9 added, 14 taken out), clk_core +0.277 / +0.027, 0 router violations, 0 open nets
+   * - setup at ss, ``func`` / ``shift`` (ns)
+     - -0.021 (1 endpoint) / +1.202
+     - +0.009 / +1.270
+   * - hold, worst corner (ns)
+     - +0.030 (ff)
+     - +0.031 (ff)
+   * - receive port skew at ss (ns)
+     - 0.093
+     - 0.094
+   * - clk_core skew at ss, sign-off / skew report (ns)
+     - 0.587 / 0.702
+     - 0.582 / 0.554
+   * - clk_core insertion at ss / ff, skew report (ns)
+     - 3.182 / 1.175
+     - 3.036 / 1.126
+   * - clk_core skew at ff, skew report (ns)
+     - 0.264
+     - 0.216
+   * - clock slew at typical (ps)
+     - 124.3
+     - 123.5
+   * - IR drop VDD / VSS
+     - 0.268% / 0.248%
+     - 0.268% / 0.247%
+   * - power (mW)
+     - 106.5
+     - 106.4
+   * - utilization
+     - 47.98%
+     - 47.98%
+   * - DRC, LVS, antenna
+     - pass
+     - pass
+
+``signoff run`` gave ``SIGNOFF PASS llrf: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record``, and ``make signoff`` ended ``signoff command and own checks completed without failure`` after 2 h 16 min. The skew report passed at both corners (earliest ``u_tables.breakpoint_3_read_data[23]`` at 2.482 ns, latest ``u_registers.gain_c[3]`` at 3.036 ns at ss), as did utilization (47.98%), the scan chain check, the scan shift (16 of 16 chains) and the four-state reset simulation, each with its bad case failing as it must. ``signoff/pending`` is empty. The worst setup path at ss is ``u_ahb_bridge.copy_addr[7]`` to ``u_ahb_bridge.response_data[1]`` at +0.009 ns, from the same launch register as the eighth layout's miss. The same ECO on a copy of the eighth layout's build, made before this run, gave the same figures.
+
+The lock check is not applicable in a checkout that stands alone, and ``record`` is not applicable to a run with ``--record``, which wrote ``runs/signoff.csv``.

@@ -124,5 +124,23 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 0
      - 0 (signoff drc passed)
      - 0.555
+   * - ECO on the eighth's routed database, sign-off's extraction, without ``--record`` (closure.rst, Ninth layout)
+     - 78dae99, flow 8c289c2
+     - full sign-off, GDS
+     - +0.009
+     - 0
+     - +0.031
+     - 0
+     - 0 (signoff drc passed)
+     - 0.555
+   * - ninth layout, ECO on the sign-off's extraction, SRAM clock pins balanced there, make signoff on a clean checkout, SIGNOFF PASS, release 1.1 (closure.rst)
+     - 78dae99, flow e99340b
+     - full sign-off, GDS
+     - +0.009
+     - 0
+     - +0.031
+     - 0
+     - 0 (signoff drc passed)
+     - 0.555
 
-``runs/signoff.csv`` is written by the signoff command (``signoff run signoff/llrf.toml --record``) from the eighth layout's run, and its check ``record`` compares later runs with it.
+``runs/signoff.csv`` is written by the signoff command (``signoff run signoff/llrf.toml --record``) from the ninth layout's run, and its check ``record`` compares later runs with it.
