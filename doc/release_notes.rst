@@ -5,7 +5,7 @@ llrf release notes
 Release 1.1
 ===========
 
-Release 1.1 of ``llrf`` is commit e99340b, tagged ``v1.1``. The commit is named here as well, since a tag may not travel with the branch. The release is the ninth layout (RTL 78dae99), built by one ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean checkout of that commit in 2 h 16 min, from synthesis to the last of the project's own checks. The hand-off views were built from the same layout by ``make handoff`` and loaded by ``make handoff-check`` (runs/handoff.rst, Release 1.1 views).
+Release 1.1 of ``llrf`` is commit 27163ea, tagged ``v1.1``. The commit is named here as well, since a tag may not travel with the branch. Its RTL (78dae99) and flow are those of commit e99340b, and it adds the ninth layout's run record (``runs/signoff.csv``) and these notes. The release is the ninth layout, built first by one ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean checkout of e99340b in 2 h 16 min, from synthesis to the last of the project's own checks, and built again on a new machine (runs/closure.rst, Ninth layout rebuilt). The hand-off views were built from the same layout by ``make handoff`` and loaded by ``make handoff-check`` (runs/handoff.rst, Release 1.1 views).
 
 Changes from release 1.0
 ------------------------
@@ -19,6 +19,8 @@ Verdict
 -------
 
 Release 1.1 is signed off. The signoff command ended ``SIGNOFF PASS llrf: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record``, and every own check passed. ``signoff/pending`` is empty. A second run on the same build with ``--release`` (``signoff run signoff/llrf.toml --release --out build/signoff/release``) ended ``SIGNOFF PASS llrf: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults``.
+
+The rebuild on a new machine with signoff 1.6d gave the same figures to the last digit. At commit e99340b its ``record`` check failed on one figure (``excepted_endpoints: 4410, recorded as 4396``), because that commit still holds the eighth layout's ``runs/signoff.csv``. Judged from a checkout of 27163ea, the same build ended ``SIGNOFF PASS llrf: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults``, with ``record`` passing, and every own check passed.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +37,7 @@ Release 1.1 is signed off. The signoff command ended ``SIGNOFF PASS llrf: 28 pas
 Figures
 -------
 
-Every figure below comes from the ``make signoff`` run of commit e99340b.
+Every figure below comes from the ``make signoff`` runs of the ninth layout, which gave the same figures.
 
 .. list-table::
    :header-rows: 1

@@ -336,3 +336,10 @@ Results
 ``signoff run`` gave ``SIGNOFF PASS llrf: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record``, and ``make signoff`` ended ``signoff command and own checks completed without failure`` after 2 h 16 min. The skew report passed at both corners (earliest ``u_tables.breakpoint_3_read_data[23]`` at 2.482 ns, latest ``u_registers.gain_c[3]`` at 3.036 ns at ss), as did utilization (47.98%), the scan chain check, the scan shift (16 of 16 chains) and the four-state reset simulation, each with its bad case failing as it must. ``signoff/pending`` is empty. The worst setup path at ss is ``u_ahb_bridge.copy_addr[7]`` to ``u_ahb_bridge.response_data[1]`` at +0.009 ns, from the same launch register as the eighth layout's miss. The same ECO on a copy of the eighth layout's build, made before this run, gave the same figures.
 
 The lock check is not applicable in a checkout that stands alone, and ``record`` is not applicable to a run with ``--record``, which wrote ``runs/signoff.csv``.
+
+Ninth layout rebuilt
+--------------------
+
+The ninth layout was built again on a new machine with signoff 1.6d, by ``make signoff THREADS=8`` on a clean checkout of commit e99340b, in 2 h 8 min from synthesis to the last own check. Every stage gave the same figures: the global placement ended at the same wire length in the same iteration, the ECO took out the same 14 balance buffers, and the sign-off's setup slack (+0.008626 ns), hold slack (+0.030586 ns), cell area, wire length and power equal those of the first build to the last digit.
+
+``signoff run`` ended ``SIGNOFF FAIL llrf (not signed off): 28 passed; failed: record``, on ``excepted_endpoints: 4410, recorded as 4396``. Commit e99340b holds the ``runs/signoff.csv`` of the eighth layout, since the first build of the ninth wrote its record with ``--record`` and that record came to main only in commit 27163ea. Every own check passed. The same build was then judged again from a checkout of commit 27163ea, where no stage had changed and ``make signoff`` ran only the signoff command and the own checks. It ended ``SIGNOFF PASS llrf: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`` and ``signoff command and own checks completed without failure``, with ``record`` passing on all 19 figures. Release 1.1 is therefore commit 27163ea, the first commit at which ``make signoff`` on a clean checkout passes whole.

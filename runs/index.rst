@@ -142,5 +142,14 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 0
      - 0 (signoff drc passed)
      - 0.555
+   * - ninth layout rebuilt on a new machine, signoff 1.6d, make signoff on a clean checkout of e99340b (record fails on the eighth's signoff.csv), judged again at 27163ea, SIGNOFF PASS with record (closure.rst, Ninth layout rebuilt)
+     - 78dae99, flow e99340b, records 27163ea
+     - full sign-off, GDS
+     - +0.009
+     - 0
+     - +0.031
+     - 0
+     - 0 (signoff drc passed)
+     - 0.555
 
 ``runs/signoff.csv`` is written by the signoff command (``signoff run signoff/llrf.toml --record``) from the ninth layout's run, and its check ``record`` compares later runs with it.
