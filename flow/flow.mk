@@ -300,3 +300,27 @@ SKEW_RUN ?= last layout
 skew-table:
 	python3 flow/skew_table.py $(FLOW_OUT)/reports "$(SKEW_RUN)" $$(git rev-parse --short HEAD) > runs/skew_report.rst.new
 	mv runs/skew_report.rst.new runs/skew_report.rst
+
+# current density in the supply grid, on the signoff command's drop analysis, and the same
+# analysis with one met1 rail segment at 0.1 A, which must fail
+IR_DIR ?= $(BUILD)/signoff/llrf/ir
+
+.PHONY: current-density current-density-bad
+
+current-density: $(SKEW_DB)
+	DB=$< IR=$(IR_DIR) REPORT=$(FLOW_OUT)/reports/current_density.txt $(OPENROAD) -no_init -exit flow/current_density.tcl
+
+current-density-bad: $(SKEW_DB)
+	@mkdir -p build/current_density_bad
+	@test -s $(IR_DIR)/VDD.current.csv -a -s $(IR_DIR)/VSS.current.csv || { echo "no drop analysis in $(IR_DIR)"; exit 1; }
+	@awk -F, 'BEGIN { OFS = "," } NR == 2 && $$1 == "met1" && $$4 == "met1" { $$7 = "1.0e-01" } { print }' \
+	  $(IR_DIR)/VDD.current.csv > build/current_density_bad/VDD.current.csv
+	@cp $(IR_DIR)/VSS.current.csv build/current_density_bad/
+	@cmp -s $(IR_DIR)/VDD.current.csv build/current_density_bad/VDD.current.csv && { echo "no met1 segment raised"; exit 1; } || true
+	@if DB=$< IR=build/current_density_bad REPORT=build/current_density_bad/report.txt $(OPENROAD) -no_init -exit flow/current_density.tcl \
+	    > build/current_density_bad/run.log 2>&1; then \
+	  tail -12 build/current_density_bad/run.log; echo "current_density.tcl passed a met1 segment at 0.1 A"; exit 1; \
+	fi
+	@grep -Eq "^current density: FAIL, [0-9]+ segments over" build/current_density_bad/run.log || { tail -12 build/current_density_bad/run.log; exit 1; }
+	@awk '$$1 == "met1" && $$2 > 1 { found = 1; print } END { exit !found }' build/current_density_bad/report.txt || { echo "met1 not over its limit"; exit 1; }
+	@echo "current_density.tcl failed a met1 segment at 0.1 A, as it must"

@@ -16,7 +16,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer met4 -width $strap_width -pitch $met4_strap_pitch -offset [expr {$met4_strap_pitch / 2}]
-add_pdn_stripe -grid core -layer met5 -width $strap_width -pitch $met5_strap_pitch -offset [expr {$met5_strap_pitch / 2}] -extend_to_boundary
+# The met5 straps are twice the met4 width, so that every met4 to met5 via has two cuts.
+# One cut at an SRAM ring carries the macro's whole current in the static drop analysis.
+set met5_strap_width [expr {2 * $strap_width}]
+add_pdn_stripe -grid core -layer met5 -width $met5_strap_width -pitch $met5_strap_pitch -offset [expr {$met5_strap_pitch / 2}] -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
