@@ -2,6 +2,68 @@
 llrf release notes
 ===================
 
+Release 1.2
+===========
+
+Release 1.2 of ``llrf`` is tagged ``v1.2``. The tagged commit holds the RTL (78dae99) and flow of commit 7f5a219 with the run records and these notes. It is the tenth layout, and it is signed off. ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ended ``SIGNOFF PASS llrf: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`` and ``signoff command and own checks completed without failure``. An earlier run of the signoff command on the same build, without ``--record``, passed all 29 checks, ``record`` among them. The stages up to taps were taken from the clean build of e99340b, whose inputs to them are unchanged, and every stage from the power grid on ran for this layout (runs/closure.rst, Tenth layout). The hand-off views were built from it and loaded (runs/handoff.rst, Release 1.2 views).
+
+Changes from release 1.1
+------------------------
+
+- The met5 supply straps are 3.2 um wide in place of 1.6 um, at the same pitch, so every met4 to met5 via has two cuts. The supply pins at the strap ends are 1.6 by 3.2 um.
+- A new own check, ``make current-density``, holds every segment of the sign-off's drop analysis to the kit's DC current limits. On release 1.1 one via4 at an SRAM ring stood at 1.083 of its limit. On release 1.2 the worst segment is at 0.650 (runs/current_density.rst).
+
+The RTL, constraints, outline, pins and clock trees are unchanged. The detailed route came out differently, and the figures moved as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Release 1.2
+     - Release 1.1
+   * - setup slack at ss, ``func`` / ``shift`` (ns)
+     - 0
+     - +0.165 / +1.285
+     - +0.009 / +1.270
+   * - hold slack, worst corner (ns)
+     - 0
+     - +0.031 at ff_n40C_1v95
+     - +0.031
+   * - clk_core insertion / skew at ss, skew report (ns)
+     - 3.5 / 0.7
+     - 2.969 / 0.510
+     - 3.036 / 0.554
+   * - clk_core insertion / skew at ff, skew report (ns)
+     - 3.5 / 0.7
+     - 1.102 / 0.196
+     - 1.126 / 0.216
+   * - clk_rx insertion at ss / ff (ns)
+     - 3.0
+     - 2.624 / 0.996
+     - 2.618 / 0.994
+   * - receive offset spread, worst lane and all five, ss (ns)
+     - 0.5 and 1.0
+     - 0.308 and 0.308
+     - 0.312 and 0.312
+   * - static IR drop VDD / VSS
+     - 3%
+     - 0.173% / 0.153%
+     - 0.268% / 0.247%
+   * - current density, worst segment to its limit
+     - 1
+     - 0.650
+     - 1.083 (not checked at release)
+   * - power (mW)
+     -
+     - 106.4
+     - 106.4
+
+Known weaknesses
+----------------
+
+The ECO times the nets that it changes with wire-load models, and the route after it moves the slack by tens of picoseconds, so the setup margin depends on the route. SRAM read paths rest on the kit's typical-only SRAM view with a 10% derate, so their slacks are estimates. Scan capture has no constraints of its own and is not timed. The current density check uses the drop analysis at the typical corner against the kit's limits at 90 C, and that analysis feeds each SRAM's current into its ring at one node. The lock check of the signoff command compares nothing in a checkout that stands alone.
+
 Release 1.1
 ===========
 

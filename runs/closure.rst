@@ -343,3 +343,57 @@ Ninth layout rebuilt
 The ninth layout was built again on a new machine with signoff 1.6d, by ``make signoff THREADS=8`` on a clean checkout of commit e99340b, in 2 h 8 min from synthesis to the last own check. Every stage gave the same figures: the global placement ended at the same wire length in the same iteration, the ECO took out the same 14 balance buffers, and the sign-off's setup slack (+0.008626 ns), hold slack (+0.030586 ns), cell area, wire length and power equal those of the first build to the last digit.
 
 ``signoff run`` ended ``SIGNOFF FAIL llrf (not signed off): 28 passed; failed: record``, on ``excepted_endpoints: 4410, recorded as 4396``. Commit e99340b holds the ``runs/signoff.csv`` of the eighth layout, since the first build of the ninth wrote its record with ``--record`` and that record came to main only in commit 27163ea. Every own check passed. The same build was then judged again from a checkout of commit 27163ea, where no stage had changed and ``make signoff`` ran only the signoff command and the own checks. It ended ``SIGNOFF PASS llrf: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`` and ``signoff command and own checks completed without failure``, with ``record`` passing on all 19 figures. Release 1.1 is therefore commit 27163ea, the first commit at which ``make signoff`` on a clean checkout passes whole.
+
+Tenth layout
+============
+
+RTL 78dae99, flow 7f5a219: the ninth layout's flow with met5 straps of 3.2 um in place of 1.6 um (runs/current_density.rst). The project's new current density check had found one via4 at 1.083 of the kit's DC limit on the ninth layout, at the node where the drop analysis feeds an SRAM's whole current into its ring. The stages up to taps were copied from the clean build of e99340b, whose inputs to them are the same, and ``make signoff`` reran from the power grid. ``make signoff SIGNOFF_FLAGS=--record`` then judged the same build from a checkout of 7f5a219, where no stage reran, and wrote ``runs/signoff.csv``.
+
+Global placement ended at the same wire length in the same iteration, and the global route stage's own report gave the same worst slacks as on the ninth layout (``worst slack max -1.42``, ``worst slack min 0.05``). The detailed route came out differently, with one antenna net left after its third round, which the ECO repaired. The ECO took out 13 of the 19 SRAM balance buffers and changed 149 cells (6 added, 13 taken out).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check or figure
+     - Ninth layout
+     - Tenth layout
+   * - setup at ss, ``func`` / ``shift`` (ns)
+     - +0.009 / +1.270
+     - +0.165 / +1.285
+   * - worst setup path at ss
+     - ``u_ahb_bridge.copy_addr[7]`` to ``u_ahb_bridge.response_data[1]``
+     - ``u_ahb_bridge.copy_addr[15]`` to ``g_group[3].u_sequencer.phase_acc[41]``
+   * - hold, worst corner (ns)
+     - +0.031 (ff)
+     - +0.031 (ff)
+   * - clk_core insertion / skew at ss, skew report (ns)
+     - 3.036 / 0.554
+     - 2.969 / 0.510
+   * - clk_core insertion / skew at ff, skew report (ns)
+     - 1.126 / 0.216
+     - 1.102 / 0.196
+   * - receive spread at ss, all lanes (ns)
+     - 0.312
+     - 0.308
+   * - receive port skew at ss (ns)
+     - 0.094
+     - 0.091
+   * - clock slew at typical (ps)
+     - 123.5
+     - 123.6
+   * - IR drop VDD / VSS
+     - 0.268% / 0.247%
+     - 0.173% / 0.153%
+   * - current density, worst segment to its limit
+     - 1.083 (via4, 1 cut)
+     - 0.650 (via4, 2 cuts)
+   * - placed cells, cell area (um2)
+     - 75,218, 554,750
+     - 75,166, 554,643
+   * - DRC, LVS, antenna
+     - pass
+     - pass
+
+The first run from the power grid ended ``SIGNOFF PASS llrf: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults``, with ``record`` passing against the ninth layout's figures, and every own check passed. The run with ``--record`` ended ``SIGNOFF PASS llrf: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`` and ``make signoff: signoff command and own checks completed without failure``, the current density check and its bad case among them. The setup margin in ``func`` rose by 0.16 ns through the different detailed route, not through the grid change itself, and a later route of the same design can give less.
+
+This layout was not built by one ``make signoff`` from an empty build folder. Its stages up to taps come from such a build of e99340b, and the content stamps found their inputs unchanged at 7f5a219.

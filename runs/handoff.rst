@@ -377,3 +377,38 @@ Through the ss model, with the block placed in an empty die, the worst slacks fo
      - 0.774
      - 0.873
      - 0.893
+
+Release 1.2 views
+=================
+
+The views of release 1.2 come from the tenth layout (commit 7f5a219), built by ``make handoff THREADS=4`` in the checkout where ``make signoff`` had just judged it with ``SIGNOFF PASS``. ``make handoff-check`` loaded every view and ended ``handoff-check: every view loaded, none warned``. The supply pins keep their count and places, and are now 3.2 um tall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Bytes
+     - Load, as reported
+   * - ``llrf.gds``
+     - 131,942,650
+     - ``top cell llrf, 2845.900 x 1729.040 um as the die, 481 cells, 7 SRAM instances``
+   * - ``llrf.lef``
+     - 106,241
+     - ``358 signal pins on an edge and on the die's tracks, supplies VSS 126, VDD 124 on met5``, check_placement clean
+   * - ``llrf_func_*.lib`` (ss, tt, ff)
+     - 325,875, 325,860, 325,864
+     - ``681 arc sets, linked as u_llrf`` at each corner
+   * - ``llrf.v``, ``llrf_pwr.v``
+     - 9,657,716, 52,176,430
+     - ``linked, 75173 instances, 358 ports, 70657 nets``, and ``455951 instances as in the layout``
+   * - ``llrf_*.spef`` (ss, tt, ff)
+     - 84,622,307, 83,824,821, 83,114,105
+     - ``70508 nets in it, no loaded net unannotated`` at each corner
+   * - ``llrf_func.sdc``, ``llrf_shift.sdc``
+     - 9,022, 7,657
+     - read at ss_100C_1v60 and ff_n40C_1v95, 5 clocks each
+   * - ``llrf_scan_chains.csv``
+     - 835,207
+     - ``16 chains, 7172 flops, each a scan flop of llrf.v``
+
+Through the ss model, with the block placed in an empty die, the receive interface reads 0.659 ns of setup and 2.412 ns of hold against 0.675 and 2.394 ns for the flat block without derates, and the transmit interface 0.521 and 2.581 ns against 0.518 and 2.585 ns.

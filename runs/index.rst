@@ -151,5 +151,14 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 0
      - 0 (signoff drc passed)
      - 0.555
+   * - tenth layout, met5 straps 3.2 um (two via4 cuts), make signoff from the power grid on, then with ``--record`` at 7f5a219, SIGNOFF PASS, current density 0.650, release 1.2 (closure.rst, current_density.rst)
+     - 78dae99, flow 7f5a219
+     - full sign-off, GDS
+     - +0.165
+     - 0
+     - +0.031
+     - 0
+     - 0 (signoff drc passed)
+     - 0.555
 
-``runs/signoff.csv`` is written by the signoff command (``signoff run signoff/llrf.toml --record``) from the ninth layout's run, and its check ``record`` compares later runs with it.
+``runs/signoff.csv`` is written by the signoff command (``signoff run signoff/llrf.toml --record``) from the tenth layout's run, and its check ``record`` compares later runs with it.
