@@ -2,11 +2,11 @@
 llrf integration notes
 ======================
 
-.. |layout| replace:: ninth layout
+.. |layout| replace:: tenth layout
 
 ``llrf`` is delivered to the chip as a hard macro. It is one flat sky130hd block with seven SRAM macros inside, timed in the ``func`` mode at ss_100C_1v60 with a ``clk_core`` period of 12.0 ns and closed on hold at ff_n40C_1v95. Its function, ports and registers are given in the Kefalonia-LLRF block plan and in the llrf interface.
 
-Requirements in these notes hold for every layout of the block. Figures measured on a layout are those of the |layout| (commit e99340b, RTL 78dae99), which is release 1.1, built by ``make signoff`` from a clean checkout, and every table that holds such figures names that run. The run that made each figure is named with it: the signoff command (``signoff run signoff/llrf.toml``), the project's skew report on the final layout with the sign-off's parasitics, or the flow's own stage report.
+Requirements in these notes hold for every layout of the block. Figures measured on a layout are those of the |layout| (commit 7f5a219, RTL 78dae99), which is release 1.2, and every table that holds such figures names that run. Its stages up to the tap cells were taken from a clean build of commit e99340b, whose inputs to them are unchanged, and ``make signoff`` ran every stage from the power grid on. The figures are those of ``make signoff SIGNOFF_FLAGS=--record`` on that build from a checkout of 7f5a219. The run that made each figure is named with it: the signoff command (``signoff run signoff/llrf.toml``), the project's skew report on the final layout with the sign-off's parasitics, or the flow's own stage report.
 
 Outline
 =======
@@ -29,7 +29,7 @@ The outline is fixed at RTL freeze (Kefalonia-LLRF block plan, RTL freeze).
    * - signal pins
      - met3 on the west and east edges (2.0 by 0.30 um), met2 on the north and south edges (0.14 by 2.0 um), each reaching 2.0 um in from the die edge and centred on a track
    * - supply pins
-     - met5, 1.6 by 1.6 um, at both ends of every met5 strap
+     - met5, 1.6 by 3.2 um, at both ends of every met5 strap
    * - macros
      - four sky130_sram_2kbyte_1rw1r_32x512_8 and three sky130_sram_1kbyte_1rw1r_32x256_8, all inside the core
 
@@ -81,7 +81,7 @@ Power
 
 The supply pins are ``VDD`` and ``VSS``. The SRAM rings inside the block (``vccd1``, ``vssd1``) are on the same two nets, reached through the met5 straps that cross each macro and land on the met4 sides of its ring.
 
-The met5 straps are 1.6 um wide and run the full width of the die. Each net has one strap every 27.2 um, and the straps of the two nets alternate 13.6 um apart. The met4 straps are 1.6 um wide at a pitch of 27.14 um, and the met1 rails are 0.48 um wide. The block is fed only at the ends of its met5 straps, and every supply pin is one such end on the west or east edge.
+The met5 straps are 3.2 um wide and run the full width of the die. Each net has one strap every 27.2 um, and the straps of the two nets alternate 13.6 um apart. The met4 straps are 1.6 um wide at a pitch of 27.14 um, and the met1 rails are 0.48 um wide. The block is fed only at the ends of its met5 straps, and every supply pin is one such end on the west or east edge.
 
 .. list-table:: Supply pins, |layout|
    :header-rows: 1
@@ -116,19 +116,19 @@ The chip grid takes what the block leaves of the 3% (54 mV at 1.80 V) up to the 
      - Share of the 3% used by the block
      - Left for the chip grid
    * - ``VDD``
-     - 32.30 / 26.80 / 59.10
-     - 2.81
-     - 4.82 mV at ``u_tables.u_integrator_ram.u_sram`` (849.79, 271.25)
-     - 0.27%
-     - 2.73% (49.2 mV)
+     - 32.44 / 26.65 / 59.09
+     - 3.37
+     - 3.12 mV at ``u_tables.u_integrator_ram.u_sram`` (849.79, 271.25)
+     - 0.17%
+     - 2.83% (50.9 mV)
    * - ``VSS``
-     - 32.51 / 26.59 / 59.10
-     - 2.57
-     - 4.45 mV at ``u_tables.u_integrator_ram.u_sram`` (849.79, 271.25)
-     - 0.25%
-     - 2.75% (49.6 mV)
+     - 32.74 / 26.36 / 59.10
+     - 2.89
+     - 2.75 mV at ``u_tables.u_integrator_ram.u_sram`` (849.79, 271.25)
+     - 0.15%
+     - 2.85% (51.3 mV)
 
-Rail currents at the ss and ff corners and in ``shift`` are not available. Current density in the grid is not judged by the sign-off.
+Rail currents at the ss and ff corners and in ``shift`` are not available. Current density in the grid is not judged by the sign-off. The project's own check ``make current-density`` (flow/current_density.tcl) holds every segment of the sign-off's drop analysis to the kit's DC limits. On the |layout| it judged all 590,125 segments and found none over its limit. The worst is a via4 of two cuts on ``VDD`` at (2,830.27, 1,506.88), in the ring of ``u_tables.u_bp_ram_1.u_sram``, with 3.238 mA against 4.98 mA (0.650 of its limit). The worst met4, met5 and met1 segments are at 0.296, 0.103 and 0.030 of their limits.
 
 Clocks
 ======
@@ -176,26 +176,26 @@ The insertion delay is the latest clock arrival at the register clock pins of th
      - Run
    * - ``clk_core``
      - (1,253.73, 1.00)
-     - 3.036, earliest 2.482, skew 0.554
-     - 1.126, earliest 0.909, skew 0.216
+     - 2.969, earliest 2.458, skew 0.510
+     - 1.102, earliest 0.906, skew 0.196
      - 3.5, skew 0.7
      - skew report
    * - ``clk_rx``
      - (1.00, 853.74)
-     - 2.618 at the capture flops, earliest 2.445
-     - 0.994, earliest 0.911
+     - 2.624 at the capture flops, earliest 2.455
+     - 0.996, earliest 0.914
      - 3.0
      - skew report
    * - ``clk_tx``
      - (2,844.90, 865.30)
-     - ``clk_core`` at the inverter input 2.876
-     - 1.081
+     - ``clk_core`` at the inverter input 2.868
+     - 1.079
      -
      - skew report
    * - ``hclk``
      - (935.41, 1,728.04)
-     - 1.387, earliest 1.308
-     - 0.554, earliest 0.516
+     - 1.382, earliest 1.307
+     - 0.552, earliest 0.515
      -
      - flow stage report
    * - ``clk_tmg``
@@ -205,7 +205,7 @@ The insertion delay is the latest clock arrival at the register clock pins of th
      -
      - flow stage report
 
-The ``clk_core`` insertion and skew are within their budgets at both corners. The latest pin of that tree is a register of the register file (``u_registers.gain_c[3]`` at ss, ``u_registers.gain_c[9]`` at ff). The earliest is an SRAM read capture register at ss (``u_tables.breakpoint_3_read_data[23]``) and a sequencer word register at ff (``g_group[0].u_sequencer.g_word[2].word_value[7]``). The SRAM clock pins are no longer the latest pins of the tree, because the ECO stage takes out balance buffers in front of the SRAM clock pins that are late on the sign-off's extraction of the routed database (14 of 19 on the |layout|).
+The ``clk_core`` insertion and skew are within their budgets at both corners. The latest pin of that tree is a sequencer word register at ss (``g_group[3].u_sequencer.g_word[3].word_value[22]``) and a combiner register at ff (``u_combiner.g_group[2].amp_delayed[6]``). The earliest is the same SRAM read capture register at both corners (``u_tables.breakpoint_3_read_data[23]``). The SRAM clock pins are not the latest pins of the tree, because the ECO stage takes out balance buffers in front of the SRAM clock pins that are late on the sign-off's extraction of the routed database (13 of 19 on the |layout|).
 
 Forwarded transmit clock
 ------------------------
@@ -232,16 +232,16 @@ The block's constraints write the window at 64 MHz as an input delay against bot
      - ff_n40C_1v95
      - Budget
    * - centre of the data window at the capture flops, against the clock (ns)
-     - -0.102 to +0.210
-     - -0.138 to -0.018
+     - -0.109 to +0.198
+     - -0.141 to -0.022
      - centred in ±2.4
    * - spread of the centres, worst lane (ns)
-     - 0.312 (lane 1)
-     - 0.120 (lane 1)
+     - 0.308 (lane 1)
+     - 0.119 (lane 1)
      - 0.5
    * - spread of the centres, all five lanes (ns)
-     - 0.312
-     - 0.120
+     - 0.308
+     - 0.119
      - 1.0
 
 No receive path fails setup or hold at any corner in the signoff command on the |layout|.
@@ -251,7 +251,7 @@ Transmit lanes
 
 Every ``tx_amp``, ``tx_phase`` and ``tx_valid`` bit is valid at the pins from 4.2 ns before to 4.2 ns after each rising ``clk_tx`` edge at the ``clk_tx`` pin, at both corners. The block's constraints write this as an output delay against ``clk_tx`` of 4.2 ns maximum and -4.2 ns minimum. All bits of a lane change together, and only just after a rising ``clk_core`` edge, also when ``rst_core_n`` falls (llrf interface, Where requests meet).
 
-The transmit outputs must be timed one corner at a time. A session that loads several corners at once gives ``clk_tx`` its slow latency at the fast corner too, and then shows misses on the transmit outputs that a single corner does not. The flow's stage report on the final database, which loads both corners, shows -1.187 ns of setup at ss on all 132 outputs of the |layout| for this reason. Its hold at ff is met there (+0.295 ns).
+The transmit outputs must be timed one corner at a time. A session that loads several corners at once gives ``clk_tx`` its slow latency at the fast corner too, and then shows misses on the transmit outputs that a single corner does not. The flow's stage report on the final database, which loads both corners, shows -1.183 ns of setup at ss on all 132 outputs of the |layout| for this reason. Its hold at ff is met there (+0.296 ns).
 
 .. list-table:: Transmit lanes, |layout|
    :header-rows: 1
@@ -267,17 +267,17 @@ The transmit outputs must be timed one corner at a time. A session that loads se
      - 0.6
      - skew report
    * - flop to inverter input, worst lane (ns)
-     - 0.019
+     - 0.020
      - 0.010
      - 0.3
      - skew report
    * - setup slack at the pins, worst output (ns)
-     - 0.414 (``tx_phase[33]``)
+     - 0.416 (``tx_phase[33]``)
      - 1.123 (``tx_phase[33]``)
      - 0
      - signoff command
 
-Hold at the transmit pins is met at every corner. The signoff command names only the worst output hold of the block (0.212 ns at ff, on ``ahb_hrdata[10]``), so a hold slack of the transmit outputs alone is not available.
+Hold at the transmit pins is met at every corner. The signoff command names only the worst output hold of the block (0.211 ns at ff, on ``ahb_hrdata[19]``), so a hold slack of the transmit outputs alone is not available.
 
 AHB-Lite and events
 -------------------
@@ -322,19 +322,19 @@ These budgets count from the clock at the block's port registers, taken at the r
      - ``hclk``
      - ``clk_tmg``
    * - ss_100C_1v60
-     - 2.648
-     - 2.423
-     - 1.398
+     - 2.624
+     - 2.429
+     - 1.396
      - 1.102
    * - tt_025C_1v80
-     - 1.484
-     - 1.334
-     - 0.785
+     - 1.471
+     - 1.338
+     - 0.784
      - 0.614
    * - ff_n40C_1v95
-     - 0.988
-     - 0.885
-     - 0.530
+     - 0.980
+     - 0.888
+     - 0.529
      - 0.407
 
 The same arrivals apply to every scan port against the clock of its chain, and in ``shift`` to every functional port against the clock of the logic behind it.
@@ -435,7 +435,7 @@ The view limits the slew at the address and mask inputs to 0.04 ns, which no cel
 Open items
 ==========
 
-No item is open, and the block is signed off by the signoff command on the |layout| (``make signoff THREADS=8 SIGNOFF_FLAGS=--record``). That run ended ``SIGNOFF PASS llrf: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record``. The project's own checks passed in the same run, among them the skew report at both corners, the utilization (47.98%), the scan chain check, the scan shift of all 16 chains and the four-state reset simulation. The table gives the smallest margins of that run.
+No item is open, and the block is signed off by the signoff command on the |layout| (``make signoff SIGNOFF_FLAGS=--record``). That run ended ``SIGNOFF PASS llrf: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record``. The project's own checks passed in the same run, among them the skew report at both corners, the utilization (47.98%), the scan chain check, the scan shift of all 16 chains, the four-state reset simulation and the current density check. The table gives the smallest margins of that run.
 
 .. list-table:: Smallest margins, |layout|
    :header-rows: 1
@@ -445,25 +445,25 @@ No item is open, and the block is signed off by the signoff command on the |layo
      - Limit
      - Run
    * - setup in ``func`` at ss
-     - +0.009 ns from ``u_ahb_bridge.copy_addr[7]`` to ``u_ahb_bridge.response_data[1]``
+     - +0.165 ns from ``u_ahb_bridge.copy_addr[15]`` to ``g_group[3].u_sequencer.phase_acc[41]``
      - 0 ns
      - signoff command (slack check)
    * - setup in ``shift`` at ss
-     - +1.270 ns
+     - +1.285 ns
      - 0 ns
      - signoff command (slack check)
    * - hold, worst corner
-     - +0.031 ns at ff, from ``g_lane[4].u_rx_lane.restart_done`` to the scan input of ``g_lane[3].u_rx_lane.g_entry[3].word[28]``
+     - +0.031 ns at ff, from ``scan_in[8]`` to the scan input of ``u_phase_loop.offset[69]``
      - 0 ns
      - signoff command (slack check)
    * - ``clk_core`` skew at ss
-     - 0.554 ns (0.216 ns at ff)
+     - 0.510 ns (0.196 ns at ff)
      - 0.7 ns
      - skew report
 
-The setup margin in ``func`` is small. The ECO stage repairs setup with a margin of 0.05 ns on the sign-off's extraction of the routed database, but it times the nets that it changes with wire-load models, because they have no extracted parasitics in that session. After the ECO route the sign-off read +0.009 ns on this path, which starts at the same launch register as the path that failed on the eighth layout. The ECO and its limits are described in the run record Closure of the fourth layout, section Ninth layout.
+The ECO stage repairs setup with a margin of 0.05 ns on the sign-off's extraction of the routed database, but it times the nets that it changes with wire-load models, because they have no extracted parasitics in that session. The worst setup path of the |layout| starts in the bridge's address copy register, as did the path that failed on the eighth layout. Its margin depends on the detailed route, which moved with the wider met5 straps, so a later route of the same design can give less. The ECO and its limits are described in the run record Closure of the fourth layout, section Ninth layout.
 
-Two things are not checked by the sign-off. Scan capture has no constraints of its own and is not timed, and current density in the supply grid is not judged.
+Two things are not checked by the sign-off. Scan capture has no constraints of its own and is not timed. Current density in the supply grid is not judged, and the project's own current density check covers it instead (see Static drop).
 
 Hand-off views
 ==============

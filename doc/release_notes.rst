@@ -5,12 +5,12 @@ llrf release notes
 Release 1.2
 ===========
 
-Release 1.2 of ``llrf`` is tagged ``v1.2``. The tagged commit holds the RTL (78dae99) and flow of commit 7f5a219 with the run records and these notes. It is the tenth layout, and it is signed off. ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ended ``SIGNOFF PASS llrf: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`` and ``signoff command and own checks completed without failure``. An earlier run of the signoff command on the same build, without ``--record``, passed all 29 checks, ``record`` among them. The stages up to taps were taken from the clean build of e99340b, whose inputs to them are unchanged, and every stage from the power grid on ran for this layout (runs/closure.rst, Tenth layout). The hand-off views were built from it and loaded (runs/handoff.rst, Release 1.2 views).
+Release 1.2 of ``llrf`` is tagged ``v1.2``. The tagged commit holds the RTL (78dae99) and flow of commit 7f5a219 with the run records and these notes. It is the tenth layout, and it is signed off. ``make signoff SIGNOFF_FLAGS=--record`` (8 threads, the default) ended ``SIGNOFF PASS llrf: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`` and ``signoff command and own checks completed without failure``. An earlier run of the signoff command on the same build, without ``--record``, passed all 29 checks, ``record`` among them. The stages up to taps were taken from the clean build of e99340b, whose inputs to them are unchanged, and every stage from the power grid on ran for this layout (runs/closure.rst, Tenth layout). The hand-off views were built from it and loaded (runs/handoff.rst, Release 1.2 views).
 
 Changes from release 1.1
 ------------------------
 
-- The met5 supply straps are 3.2 um wide in place of 1.6 um, at the same pitch, so every met4 to met5 via has two cuts. The supply pins at the strap ends are 1.6 by 3.2 um.
+- The met5 supply straps are 3.2 um wide in place of 1.6 um, at the same pitch, so the met4 to met5 vias have two cuts, apart from four at met4 strap ends beside ``u_window_ram`` that carry about 0.02 mA each. The supply pins at the strap ends are 1.6 by 3.2 um.
 - A new own check, ``make current-density``, holds every segment of the sign-off's drop analysis to the kit's DC current limits. On release 1.1 one via4 at an SRAM ring stood at 1.083 of its limit. On release 1.2 the worst segment is at 0.650 (runs/current_density.rst).
 
 The RTL, constraints, outline, pins and clock trees are unchanged. The detailed route came out differently, and the figures moved as below.

@@ -437,7 +437,7 @@ Power
 
 The grid uses met1 rails, met4 vertical straps and met5 horizontal straps. Signal routing uses met1 to met4 only. The met5 straps cross the SRAMs and connect to their met4 rings (``vccd1``, ``vssd1``). The block is fed at the ends of its met5 straps on the west and east edges, and the static drop on each rail must stay within 3% with 5 mW for each SRAM.
 
-The met1 rails are 0.48 um wide. The met4 straps are 1.6 um wide at a pitch of 27.14 um, and the met5 straps 3.2 um wide at a pitch of 27.2 um for each net, the two nets alternating. The met5 width is set by the vias, not by the drop. A via4 cut is 0.8 um square at 0.8 um spacing, with 0.31 um of met5 enclosure, so a strap of 1.6 um takes one cut at each crossing and a strap of 3.2 um takes two. The kit's DC limit is 2.49 mA for each via4 cut. The drop analysis puts each SRAM's whole current (5 mW, 2.8 mA at 1.8 V) into its ring at one node, and the via4 beside that node carried 2.70 mA with one cut. Every segment of the grid is held to the kit's DC limits (the technology LEF's ``DCCURRENTDENSITY``) by ``make current-density`` on the sign-off's drop analysis.
+The met1 rails are 0.48 um wide. The met4 straps are 1.6 um wide at a pitch of 27.14 um, and the met5 straps 3.2 um wide at a pitch of 27.2 um for each net, the two nets alternating. The met5 width is set by the vias, not by the drop. A via4 cut is 0.8 um square at 0.8 um spacing, with 0.31 um of met5 enclosure, so a strap of 1.6 um takes one cut at each crossing and a strap of 3.2 um takes two. Where a met5 strap overlaps the end of a met4 strap at an SRAM halo by less than two cuts, the via keeps one cut. The kit's DC limit is 2.49 mA for each via4 cut. The drop analysis puts each SRAM's whole current (5 mW, 2.8 mA at 1.8 V) into its ring at one node, and the via4 beside that node carried 2.70 mA with one cut. Every segment of the grid is held to the kit's DC limits (the technology LEF's ``DCCURRENTDENSITY``) by ``make current-density`` on the sign-off's drop analysis.
 
 Size
 ====

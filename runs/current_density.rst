@@ -31,7 +31,7 @@ The cause of the miss is the via size. A met5 strap 1.6 um wide leaves room for 
 Fix
 ---
 
-The met5 straps were widened from 1.6 to 3.2 um at the same pitch (flow/pdn.tcl, commit 7f5a219). Each met4 to met5 via then has two cuts. Met5 carries no signal routing, so the change takes no routing track. It left 77 crossings at the ends of met4 straps without a via (``PDN-0110``, 10 before), where a met5 strap overlaps a strap end that stops at an SRAM halo by less than a cut. The stages up to taps were unchanged, so the build of the ninth layout was copied and ``make signoff`` reran from the power grid on.
+The met5 straps were widened from 1.6 to 3.2 um at the same pitch (flow/pdn.tcl, commit 7f5a219). The met4 to met5 vias then have two cuts, apart from four single-cut vias at met4 strap ends below ``u_window_ram`` (y = 1,248.14 um), which carry about 0.02 mA each. Met5 carries no signal routing, so the change takes no routing track. It left 77 crossings at the ends of met4 straps without a via (``PDN-0110``, 10 before), where a met5 strap overlaps a strap end that stops at an SRAM halo by less than a cut. The stages up to taps were unchanged, so the build of the ninth layout was copied and ``make signoff`` reran from the power grid on.
 
 Tenth layout
 ============
