@@ -6,7 +6,7 @@ llrf integration notes
 
 ``llrf`` is delivered to the chip as a hard macro. It is one flat sky130hd block with seven SRAM macros inside, timed in the ``func`` mode at ss_100C_1v60 with a ``clk_core`` period of 12.0 ns and closed on hold at ff_n40C_1v95. Its function, ports and registers are given in the Kefalonia-LLRF block plan and in the llrf interface.
 
-Requirements in these notes hold for every layout of the block. Figures measured on a layout are those of the |layout| (commit 7f5a219, RTL 78dae99), which is release 1.2, and every table that holds such figures names that run. Its stages up to the tap cells were taken from a clean build of commit e99340b, whose inputs to them are unchanged, and ``make signoff`` ran every stage from the power grid on. The figures are those of ``make signoff SIGNOFF_FLAGS=--record`` on that build from a checkout of 7f5a219. The run that made each figure is named with it: the signoff command (``signoff run signoff/llrf.toml``), the project's skew report on the final layout with the sign-off's parasitics, or the flow's own stage report.
+Requirements in these notes hold for every layout of the block. Figures measured on a layout are those of the |layout| (commit 7f5a219, RTL 78dae99), which is release 1.2, and every table that holds such figures names that run. Its stages up to the tap cells were taken from a clean build of commit e99340b, whose inputs to them are unchanged, and ``make signoff`` ran every stage from the power grid on. The figures are those of ``make signoff SIGNOFF_FLAGS=--record`` on that build from a checkout of 7f5a219. A later ``make signoff`` on a clean checkout of commit 8714776, with an empty build folder, built the same layout and gave the same figures. The run that made each figure is named with it: the signoff command (``signoff run signoff/llrf.toml``), the project's skew report on the final layout with the sign-off's parasitics, or the flow's own stage report.
 
 Outline
 =======

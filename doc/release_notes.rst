@@ -7,6 +7,8 @@ Release 1.2
 
 Release 1.2 of ``llrf`` is tagged ``v1.2``. The tagged commit holds the RTL (78dae99) and flow of commit 7f5a219 with the run records and these notes. It is the tenth layout, and it is signed off. ``make signoff SIGNOFF_FLAGS=--record`` (8 threads, the default) ended ``SIGNOFF PASS llrf: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`` and ``signoff command and own checks completed without failure``. An earlier run of the signoff command on the same build, without ``--record``, passed all 29 checks, ``record`` among them. The stages up to taps were taken from the clean build of e99340b, whose inputs to them are unchanged, and every stage from the power grid on ran for this layout (runs/closure.rst, Tenth layout). The hand-off views were built from it and loaded (runs/handoff.rst, Release 1.2 views).
 
+The tagged commit was later built by one ``make signoff THREADS=8`` on a clean checkout, from an empty build folder, in 2 h 25 min. Every stage gave the same database as before, the GDS differing only in its time stamps, and the run ended ``SIGNOFF PASS llrf: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`` with every own check passing. ``make handoff handoff-check`` in that checkout built the same views and loaded each (runs/closure.rst, Tenth layout from an empty build folder).
+
 Changes from release 1.1
 ------------------------
 

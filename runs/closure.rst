@@ -397,3 +397,25 @@ Global placement ended at the same wire length in the same iteration, and the gl
 The first run from the power grid ended ``SIGNOFF PASS llrf: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults``, with ``record`` passing against the ninth layout's figures, and every own check passed. The run with ``--record`` ended ``SIGNOFF PASS llrf: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`` and ``make signoff: signoff command and own checks completed without failure``, the current density check and its bad case among them. The setup margin in ``func`` rose by 0.16 ns through the different detailed route, not through the grid change itself, and a later route of the same design can give less.
 
 This layout was not built by one ``make signoff`` from an empty build folder. Its stages up to taps come from such a build of e99340b, and the content stamps found their inputs unchanged at 7f5a219.
+
+Tenth layout from an empty build folder
+---------------------------------------
+
+``make signoff THREADS=8`` ran on a clean clone of commit 8714776, with ``build/`` linked to an empty folder, from synthesis to the last own check in 2 h 25 min. Commit 8714776 holds the RTL and flow of 7f5a219 and the tenth layout's ``runs/signoff.csv``. Every stage ran and gave the tenth layout again. The global route stage reported ``worst slack max -1.42`` and ``worst slack min 0.05``, the detailed route ``worst slack max -1.17`` and ``worst slack min 0.03``, and ``12_route.odb`` and ``final.odb`` are the same files, byte for byte, as those of the tenth layout's build. ``final.gds`` differs only in the time stamps of its library and cell header records (2,892 bytes, all inside BGNLIB and BGNSTR records).
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 233 s
+   PASS  ir           2 of 2 items passed, 422 s
+   PASS  lvs          11 of 11 items passed, 860 s
+   PASS  drc          3 of 3 items passed, 1518 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS llrf: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   ...
+   make signoff: signoff command and own checks completed without failure
+
+Every figure of the signoff command's report equals that of the tenth layout, apart from the wall time of the RTL simulation, and ``record`` passed on all 19 recorded figures. The own checks gave the same results: the skew report at both corners (clk_core skew 0.510 ns at ss and 0.196 ns at ff), utilization 47.98%, the scan chain check, scan shift through all 16 chains, the four-state simulation (0 of 200 samples with an unknown control output) and current density (0.650 at the worst via4). Each bad case failed, as it must. ``lock`` is not applicable because the clone stands alone.
+
+``make handoff handoff-check`` in the same checkout then built and loaded every view (``handoff-check: every view loaded, none warned``). The LEF, Liberty models, netlists, SDC files and scan chain table equal those of release 1.2 byte for byte, and the SPEF files differ only in their ``*DATE`` line.
+
+This is the run that the closure of the tenth layout lacked. One ``make signoff`` on a clean checkout of main ends in ``SIGNOFF PASS`` with every own check passing.

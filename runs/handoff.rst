@@ -383,6 +383,8 @@ Release 1.2 views
 
 The views of release 1.2 come from the tenth layout (commit 7f5a219), built by ``make handoff THREADS=4`` in the checkout where ``make signoff`` had just judged it with ``SIGNOFF PASS``. ``make handoff-check`` loaded every view and ended ``handoff-check: every view loaded, none warned``. The supply pins keep their count and places, and are now 3.2 um tall.
 
+The views were built again by ``make handoff handoff-check THREADS=8`` after ``make signoff`` on a clean checkout of commit 8714776 (runs/closure.rst, Tenth layout from an empty build folder). Every view loaded without a warning. The LEF, Liberty models, netlists, SDC files and scan chain table are the same files as below, the SPEF files differ only in their ``*DATE`` line, and the GDS only in its time stamps.
+
 .. list-table::
    :header-rows: 1
 

@@ -160,5 +160,14 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 0
      - 0 (signoff drc passed)
      - 0.555
+   * - tenth layout from an empty build folder, make signoff on a clean clone of 8714776, same databases, SIGNOFF PASS with record, every own check and the hand-off views (closure.rst, Tenth layout from an empty build folder)
+     - 78dae99, flow 7f5a219, records 8714776
+     - full sign-off, GDS
+     - +0.165
+     - 0
+     - +0.031
+     - 0
+     - 0 (signoff drc passed)
+     - 0.555
 
 ``runs/signoff.csv`` is written by the signoff command (``signoff run signoff/llrf.toml --record``) from the tenth layout's run, and its check ``record`` compares later runs with it.
