@@ -32,7 +32,7 @@ ci: model-test mutants ci-flow early
 # even when an earlier one fails, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run (never in CI)
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := skew-report skew-report-bad utilization utilization-bad check-scan scan-shift scan-shift-bad \
+OWN_CHECKS := skew-report skew-report-bad utilization utilization-bad check-scan check-scan-bad scan-shift scan-shift-bad \
   reset-xcheck reset-xcheck-bad current-density current-density-bad
 
 signoff: final routed-image

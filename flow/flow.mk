@@ -12,7 +12,7 @@ STAGE_INPUTS := flow/setup.tcl flow/config.tcl constraints/*.sdc /opt/signoff/sd
 FLOW_ENV := BUILD=$(FLOW_OUT) THREADS=$(THREADS) DESIGN_JSON=$(DESIGN_JSON) CAV_ENGINES=$(CAV_ENGINES)
 
 .PHONY: flow synth scan floorplan taps pdn place repair detail-place scan-stitch timing-report image ci-flow check-floorplan check-floorplan-bad FORCE
-.PHONY: check-scan scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad
+.PHONY: check-scan check-scan-bad scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad
 .PHONY: cts global-route route route-parasitics eco final routed-image
 
 flow: timing-report image
@@ -221,6 +221,21 @@ check-floorplan-bad:
 # scan chains against the plan
 check-scan: $(FLOW_OUT)/9_scan.odb
 	$(OPENROAD) -no_splash -exit -python flow/check_floorplan.py $< --chains $(FLOW_OUT)/scan_chains.txt
+
+# the chain check on the same chains with one fault of each kind, which it must report
+SCAN_BAD := build/scan/check-bad
+check-scan-bad: $(FLOW_OUT)/9_scan.odb
+	@mkdir -p $(SCAN_BAD)
+	@$(OPENROAD) -no_splash -exit -python flow/check_floorplan.py $< --facts $(SCAN_BAD)/facts.json > $(SCAN_BAD)/facts.log 2>&1 || true
+	python3 flow/scan_chains_bad.py $(SCAN_BAD)/facts.json $(SCAN_BAD)/bad.json
+	@if python3 flow/check_floorplan.py $(SCAN_BAD)/bad.json > $(SCAN_BAD)/bad.log 2>&1; then \
+	  echo "check_floorplan.py passed the broken chains"; exit 1; \
+	fi
+	@for fault in "ends on the synchronizer first stage" "not at its own scan output" "runs through the clock domains" \
+	  "falling-edge flop after a rising-edge one" "flops, over" "chains for"; do \
+	  grep -q "FAIL scan: .*$$fault" $(SCAN_BAD)/bad.log || { echo "chain check missed: $$fault"; exit 1; }; \
+	done
+	@echo "check_floorplan.py reported every broken chain, as it must"
 
 # scan shift through every chain, and a run with one link cut, which must fail
 scan-shift: $(FLOW_OUT)/9_scan.odb
