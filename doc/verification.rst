@@ -25,9 +25,9 @@ Runs
    * - ``test=shift_mode``
      - the resets with ``test_mode`` at 1, which checks that every reset synchronizer is bypassed
    * - ``test=collide``
-     - R1 on all three slot tables, and R3 with an integrator write performed in each cycle 1 to 18 of a bunch's flight. Writes due in cycles 3 and 16 must be held one cycle, by the port 1 read of their row and by the write-back
+     - R1 on all three slot tables, and R3 with an integrator write performed in each cycle 1 to 18 of a bunch's flight. Writes due in cycles 3 and 16 must be held one cycle, by the port 1 read of their row and by the write-back. Gate-window and offset writes to another row in cycle 2 and in cycle 3 of a port 1 read must not be held
    * - ``test=short_turn``
-     - R2, a turn shorter than the pipeline
+     - R2, a turn shorter than the pipeline, with a gate-window word past the last slot that would open slot 0 at sample 1 if the gate used it at a marker
    * - ``test=events``
      - R4 and S3, an event in each of the last cycles of the preceding segment and before the breakpoint is fetched, and R6 after odd and even event counts
    * - ``test=ahb``
@@ -37,7 +37,7 @@ Runs
    * - ``test=bus_timing``
      - every access class of the transfer timing table at 24 phases of ``hclk`` against ``clk_core``, with every word written read back, and a ``SEQ_CTRL`` write with the run bit in the start cycle of a segment, in each of the six cycles of the fetch that follows it and in the cycle after that fetch
 
-The last sign-off of the bench (``make mutants``, and the full run of the third layout) passed all eleven runs of that time in 3.7 s of simulation, caught 29 of 30 mutants and 20 of 20 in control logic, and reached 100% of lines and 99.6% of branches. The twelve runs of this revision pass ``signoff run signoff/llrf.toml --only lock,design,bench`` in 5.3 s of simulation, the longest being ``test=crossings`` with 0.9 s. The bench is now at the sign-off's limit of twelve runs, so a new test must join an existing run.
+In the sign-off of the tenth layout (``make signoff`` on a clean checkout of 8714776) all twelve runs passed in 5.0 s of simulation, the longest being ``test=ahb`` with 0.7 s. The bench caught 29 of 30 mutants and 20 of 20 in control logic, and reached 100% of lines and 99.6% of branches (254 of 255, the one left being the saturation below). Gate-level simulation passed every run on the synthesized and the final netlist, from three random starts and from all ones. The bench then gained the other-row writes of ``test=collide`` and the past-the-last-slot word of ``test=short_turn``. With them, ``signoff run signoff/llrf.toml --only lock,design,bench,gatesim,mutants,coverage`` on the same netlists passed every run in 4.3 s of simulation (the longest ``test=events`` with 0.6 s), every gate-level run, 29 of 30 and 20 of 20 mutants, and the same coverage. The bench is at the sign-off's limit of twelve runs, so a new test must join an existing run.
 
 Bus transfer timing
 -------------------
@@ -120,6 +120,9 @@ Project checks
    * - floorplan and scan targets
      - ``flow/check_floorplan.py``, in ``make ci-flow``
      - ``tests/cases/floorplan_bad.json`` (``make check-floorplan-bad``)
+   * - scan chains against the plan (count, length, domain, edge order, last flop, own output)
+     - ``make check-scan``
+     - the same chains with one fault of each kind (``make check-scan-bad``)
    * - scan shift through every chain
      - ``make scan-shift``
      - a netlist with one chain link cut (``make scan-shift-bad``)
@@ -132,8 +135,11 @@ Project checks
    * - utilization of cells, taps and macros over the core
      - ``make utilization``
      - a core stretched by half (``make utilization-bad``)
+   * - current density in the supply grid against the kit's DC limits
+     - ``make current-density``
+     - one met1 segment carrying 0.1 A (``make current-density-bad``)
 
-``make signoff`` runs all of these on the finished layout after the signoff command, and the skew report then reads the signoff run's extracted parasitics for its corner.
+``make signoff`` runs the skew report, utilization, chain check, scan shift, four-state simulation and current density check, each with its bad case, after the signoff command. The skew report then reads the signoff run's extracted parasitics for its corner. The model self-test and the floorplan check run in ``make ci``.
 
 The four-state simulation uses the synthesized netlist with the kit's cell models, because Icarus does not read the ``inside`` operator of the bridge RTL.
 
@@ -143,8 +149,11 @@ Known gaps
 * The mutant ``ahb_haddr[4]`` stuck at 0 in the bridge's upper address compare survives. Bit 4 cannot change a comparison with 0x3000, and the tool's proof timed out.
 * The saturation of the beam sample counter is not reached (one branch). It needs 65,535 samples without a marker, and no legal window table can tell it from a wrap.
 * After a functional release of ``rst_rx_n`` or ``rst_core_n``, the testbench also accepts a capture or write one ``clk_rx`` edge earlier than the specification gives.
-* Extra mutant draws (seeds 2 to 4) pass, but leave survivors that look equivalent: resets removed from flops whose inputs are already cleared, one extra cycle of hold on an AHB table write, and logic that matters only when a FIFO is full. These draws, the mutant and coverage checks and gate-level simulation have not been rerun since the testbench began to time every transfer and gained ``test=bus_timing``.
+* The extra mutant draws (``signoff run signoff/llrf.toml --only mutants --seed N``, seeds 2, 3 and 4) catch 29, 28 and 28 of 30 mutants and 20 of 20 in control logic. Three earlier survivors are now caught: a gate-window or offset write held by a port 1 read of any row (``test=collide``), and the gate testing samples before the new turn's window word arrives (``test=short_turn``). The five survivors left cannot change a port or a register read under legal inputs, and the signoff command's proofs cut out the synchronizer instances or reach their limit on time frames.
+* With its reset removed, ``toggle_seen`` of the event synchronizer (seeds 2 and 3) loads ``toggle_synced`` at every ``clk_core`` edge. The core reset holds the synchronizer at 0 for at least one such edge, so ``toggle_seen`` is 0 at the release as with the reset. Only a core reset without a ``clk_core`` edge could tell them apart.
+* Bit 0 of a read pointer synchronized into ``clk_rx`` stuck at 1 (seed 3) and the two changes to ``restart_done`` (seed 4) act only through the full flag of a receive FIFO. The first needs seven words seen by the write side and the others a full FIFO. At 64 MHz a word is freed within about 80 ns of its write, so the write side sees at most five words, or six when every synchronizer takes its change one edge late.
+* The gate-window case of ``test=short_turn`` rests on the window rules applying only to slots 0 to ``last_slot``. Its row 2 lies past the last slot and opens and closes at sample 1.
 * Zero-delay simulation never takes a change one edge late, so a data phase of 9 cycles for a table or breakpoint write that does not wait for its port is not reached. The allowance for a late edge is used only where two edges lie within 1 ns.
 * A write to a gate window or an offset in cycle 2 or 3 of a sample that reads its row may be held or not, so the testbench also accepts such a write held in both cycles.
 * A run write cannot be placed in the fetch that follows another run write, because two bus accesses are at least twelve core cycles apart. The run writes of ``test=bus_timing`` meet only fetches that follow a segment start.
-* Gate-level simulation, equivalence, the RTL match and the clock-domain crossing check passed in the full sign-off run of the third layout (runs/first_signoff.rst). The RTL match rests on 20,000 random cycles for 32 of its 21,346 compare points (transmit phase bits), where the proof was incomplete. Crossings are judged for their structure only: Gray coding, pulse widths and data stability rest on the bench.
+* The RTL match of the tenth layout's sign-off rests on 20,000 random cycles for 34 of its 22,165 compare points (transmit phase bits), where the proof was incomplete. Equivalence and the RTL match compare only with ``scan_en`` and ``test_mode`` at 0. Crossings are judged for their structure only: Gray coding, pulse widths and data stability rest on the bench.

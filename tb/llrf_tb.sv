@@ -174,6 +174,8 @@ module llrf_tb;
 
   longint offered = 0, taken = 0;
   bit     measuring = 0;
+  realtime mark_written_at = 0;
+  event    mark_written;
 
   function automatic int edge_guard(input int delay_ps);
     longint now_ps, next_ps;
@@ -246,6 +248,10 @@ module llrf_tb;
       fifo_words.push_back(entry);
     end
     if (written[0] && measuring) offered++;
+    if (written[0] && word[0].mark) begin
+      mark_written_at = $realtime;
+      -> mark_written;
+    end
     rx_grace = 0;
     for (int v = 0; v < READINGS; v++) begin
       if (!cap_en(v)) rx_first[v] = 1;
@@ -531,6 +537,9 @@ module llrf_tb;
   longint    pulses_seen = 0;
   longint    line0_cycle = -1000;
   bit        line1_offsets[int];
+  int        mark_pairs = 0;
+  bit        log_row_reads = 0;
+  row_read_t row_read_log[$];
 
   typedef struct {
     bit          write;
@@ -634,6 +643,7 @@ module llrf_tb;
     if (pulse_now != 0) pulses_seen++;
     if (pulse_now[0]) line0_cycle = cyc;
     if (pulse_now[1] && cyc - line0_cycle <= 40) line1_offsets[int'(cyc - line0_cycle)] = 1;
+    if (sr_prev[0].valid && sr_prev[0].mark && sr_now[0].valid) mark_pairs++;
 
     // model step
     foreach (hyps[k]) begin
@@ -664,6 +674,12 @@ module llrf_tb;
       streams_differ = 1;
     end
     merge_hypotheses();
+    // port 1 reads of the slot tables, by cycle 1 of their sample
+    if (log_row_reads && !in_reset && hyps.size() > 0) begin
+      core_model h;
+      h = hyps[0];
+      foreach (h.row_reads[k]) if (h.row_reads[k].cycle == h.cycle - 1) row_read_log.push_back(h.row_reads[k]);
+    end
     // which readings of the last resets are left, before their streams merge
     if (streams_differ && cyc == variant_hold - 1) begin
       for (int b = 0; b < 3; b++) begin
@@ -2123,6 +2139,27 @@ module llrf_tb;
     bus_issue(1, addr, data, id);
   endtask
 
+  // a slot-table write whose C1 makes it due in cycle 2 (stage 0) or 3 (stage 1) of the sample written
+  // to the beam FIFO at time written
+  typedef struct {
+    int  id;
+    bit  offset;
+    int  row;
+  } row_write_t;
+  row_write_t row_writes[$];
+
+  task automatic write_at_sample(input realtime written, input int stage, input bit offset, input int row,
+                                 input logic [31:0] data, input real delta);
+    longint c1;
+    int id;
+    c1 = cyc;
+    while (edge_at(c1) <= written) c1++;
+    c1 += 1 + stage;
+    place_transfer(1, (offset ? 16'h0800 : 16'h0400) + 16'(4 * row), data, c1, delta, id);
+    row_writes.push_back('{id: id, offset: offset, row: row});
+    bus_wait(id);
+  endtask
+
   task automatic run_collide();
     realtime period, start, sample_time;
     int trials;
@@ -2169,6 +2206,52 @@ module llrf_tb;
       issue_at(start + 7.0 + period * (5 + (turn % 13) - 6), 16'h0404, (turn % 2) ? {16'd40, 16'd38} : {16'd41, 16'd39});
       issue_at(start + 7.0 + period * 7.0 - 105.0 + 10.0 * turn, 16'h0C00, rand32() >> 3);
       issue_at(start + 7.0 + period * (38 + (turn % 13) - 7), 16'h0804, rand32());
+    end
+    // per turn: a write to the other row of a table in cycle 2 or 3 of a sample that reads one row on
+    // port 1, which must not wait. Slot 1 opens at sample 38 on offset row 1. In the next turn the
+    // marker reads gate row 0, and slot 0 opens at sample 4 on offset row 0 and closes at sample 6.
+    row_read_log.delete();
+    log_row_reads = 1;
+    @(mark_written);
+    start = mark_written_at;
+    for (int turn = 0; turn < 24; turn++) begin
+      real delta;
+      int stage;
+      if (mark_written_at < start - 0.01 || mark_written_at > start + 0.01)
+        fail($sformatf("bench: marker written at %.3f ns, expected %.3f", mark_written_at, start));
+      delta = 2.25 + 0.5 * (turn % 16);
+      write_at_sample(start + period * 38.0, turn % 2, 1, 0, rand32(), delta);
+      start += period * 64.0;
+      stage = (turn / 3) % 2;
+      case (turn % 3)
+        0: write_at_sample(start, stage, 0, 1, {16'd40, 16'd38}, delta);
+        1: write_at_sample(start + period * 4.0, stage, 1, 1, rand32(), delta);
+        default: write_at_sample(start + period * 6.0, stage, 0, 0, {16'd6, 16'd4}, delta);
+      endcase
+    end
+    log_row_reads = 0;
+    begin
+      int hits[2][2] = '{'{0, 0}, '{0, 0}};
+      foreach (row_writes[w]) begin
+        int id, x;
+        id = row_writes[w].id;
+        x = bus_xfer.exists(id) ? bus_xfer[id] : -1;
+        if (x < 0 || !bus_performed.exists(id) || !xfers[x].exact || xfers[x].slack != 0) continue;
+        foreach (row_read_log[k]) begin
+          longint stage;
+          stage = longint'(bus_performed[id]) - longint'(row_read_log[k].cycle) - 1;
+          if (row_read_log[k].offset == row_writes[w].offset && row_read_log[k].row != row_writes[w].row
+              && stage >= 0 && stage <= 1)
+            hits[row_writes[w].offset][stage]++;
+        end
+      end
+      $display("collide: writes to another row in cycle 2 and 3 of a port 1 read, gate windows %0d and %0d, offsets %0d and %0d",
+               hits[0][0], hits[0][1], hits[1][0], hits[1][1]);
+      for (int t = 0; t < 2; t++)
+        for (int stage = 0; stage < 2; stage++)
+          if (hits[t][stage] == 0)
+            fail($sformatf("collide: no %s write to another row in cycle %0d of a port 1 read", t ? "offset" : "gate-window",
+                           stage + 2));
     end
     wait_turn();
     bus_idle();
@@ -2224,6 +2307,9 @@ module llrf_tb;
     slot_amplitude[1] = 8000;
     bus_write(16'h0400, {16'd2, 16'd2});
     bus_write(16'h0404, {16'd4, 16'd4});
+    // row 2 lies past the last slot, so it is no window of a turn. Its word opens and closes at
+    // sample 1, where slot 0 must not open even when the gate has loaded it.
+    bus_write(16'h0408, {16'd1, 16'd1});
     bus_write(16'h0800, rand32());
     bus_write(16'h0804, rand32());
     bus_write(16'h0C00, rand32() >> 2);
@@ -2249,6 +2335,7 @@ module llrf_tb;
     turn_length = 6;
     window_last[0] = 2;
     bus_write(16'h0400, {16'd2, 16'd2});
+    mark_pairs = 0;
     for (int k = 0; k < 6; k++) begin
       bus_read(16'h0C00, value);
       bus_read(16'h0C04, value);
@@ -2260,6 +2347,8 @@ module llrf_tb;
       bus_read(16'h0C00, value);
       bus_read(16'h0028, value);
     end
+    $display("short_turn: %0d markers with sample 1 in the next cycle after two slots", mark_pairs);
+    if (mark_pairs < 4) fail("short_turn: too few markers with sample 1 in the next cycle");
   endtask
 
   int r4_hits[int];
