@@ -199,6 +199,14 @@ The request of a valid transfer is launched at the rising ``hclk`` edge that end
      - 5
      - C7
      - 9 to 10
+   * - integrator write held by a write-back, a port 1 read of its row and a second write-back
+     - 6
+     - C8
+     - 10
+   * - gate-window write to row 0 held by port 1 reads of that row in two consecutive cycles
+     - 5
+     - C7
+     - 9 to 10
    * - gate-window, offset or integrator read
      - 3
      - C7
@@ -215,6 +223,8 @@ The request of a valid transfer is launched at the rising ``hclk`` edge that end
      - 3 to 7
      - C7 to C11
      - 9 to 12
+
+A slot-table write waits one cycle for each consecutive cycle in which port 1 reads its row or, for the integrators, a write-back takes port 0. Row 0 of the gate windows is read at every marked sample and row ``last_slot`` + 1 (modulo 256) when the last slot closes, so two marked samples in a row, or a marked sample in the cycle after slot 255 closes, hold a write to row 0 for two cycles. An integrator write waits at most three cycles, because two reads of one slot are at least three cycles apart.
 
 Address map
 ===========
@@ -251,7 +261,7 @@ Table words read back as written. Bits 31:16 of an offset word are stored but no
 Registers
 =========
 
-Fields not listed read as 0 and ignore writes. RW fields read back as written.
+Fields not listed read as 0 and ignore writes. RW fields read back as written, except ``COMMON``, which every bunch that is not empty also updates.
 
 .. list-table::
    :header-rows: 1
@@ -315,7 +325,7 @@ Fields not listed read as 0 and ignore writes. RW fields read back as written.
      - RW
      - 31:0
      - 0
-     - common correction accumulator, ``c`` is bits 31:16
+     - common correction accumulator, ``c`` is bits 31:16. A bunch that is not empty adds ``GAIN_C`` times its error in its cycle 16 to the value that ``COMMON`` holds then, so a write performed up to its cycle 15 is included
    * - 0x024
      - ``TERM``
      - RO
@@ -375,14 +385,18 @@ Where requests meet
      - A run bit of 1 restarts the program at ``start``. A run bit of 0 stops it.
    * - AHB write to ``SEQ_CTRL[g]`` with the run bit set, performed in core cycle *w*
      - The first breakpoint is fetched from cycle *w* + 1, and its segment starts in cycle *w* + 7 at the earliest. A fetch in progress is abandoned up to the cycle in which its last word would be loaded, and none of its words is used.
+   * - event pulse in the core cycle in which ``SEQ_CTRL[g]`` is written
+     - Dropped by group *g* when the run bit is 1, since the run command clears every seen flag. Kept when the run bit is 0.
    * - event pulse in the cycle in which a segment starts
      - Kept in the seen flags, unless it is the pulse that released that segment's breakpoint.
    * - event pulse before the breakpoint that waits for it has been fetched (R4)
      - Kept in the seen flag of its line from the start of the current segment, and releases the breakpoint when it is reached.
    * - any AHB access while the core is in reset
      - ERROR response, no effect.
-   * - AHB write in flight when ``rst_core_n`` falls
-     - ERROR response, which ends within five ``hclk`` cycles of the fall for every access class. The write may or may not be performed.
+   * - AHB read or write in flight when ``rst_core_n`` falls, before the last cycle of its data phase
+     - ERROR response, which ends within five ``hclk`` cycles of the fall for every access class. A write may or may not be performed.
+   * - ``rst_core_n`` falling in the last cycle of a data phase, in which ``ahb_hreadyout`` is already 1
+     - The OKAY response stands, and a read returns its data.
    * - AHB transfer in the first cycle after ``hresetn`` is released
      - Taken and performed as usual.
    * - AHB request already passed to the core when ``hresetn`` falls

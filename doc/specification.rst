@@ -176,7 +176,7 @@ The next breakpoint is fetched over port 0 of the group's table in the four cycl
 * A breakpoint that waits for event line *l* waits while line *l* has neither pulsed in this cycle nor been seen.
 * Otherwise the segment starts in this cycle.
 
-Each sequencer keeps one seen flag for each of the eight event lines. A pulse sets the flag of its line. The run command clears all flags. When a segment starts, the flags are loaded with the pulses of that cycle, except the pulse that released the breakpoint. An event that arrives during a segment, before the breakpoint that waits for it has even been fetched, is therefore kept, and an event that released one breakpoint never releases the next one too.
+Each sequencer keeps one seen flag for each of the eight event lines. A pulse sets the flag of its line. The run command clears all flags, and a pulse in the cycle of that command is dropped. A ``SEQ_CTRL`` write with the run bit at 0 keeps the flags and adds the pulses of its cycle. When a segment starts, the flags are loaded with the pulses of that cycle, except the pulse that released the breakpoint. An event that arrives during a segment, before the breakpoint that waits for it has even been fetched, is therefore kept, and an event that released one breakpoint never releases the next one too.
 
 Writing ``SEQ_CTRL[g]`` with the run bit set starts the program at its start index, also when the group is already running. The segment in progress is abandoned, the cycle of the write makes no step, and the outputs hold until the first new segment starts. The group runs from the cycle after the write is performed, and the first breakpoint is fetched then. A fetch in progress is abandoned as well. With the write performed in cycle *w*, the words that fetch read in cycles *w* - 1 and *w* would reach the word registers at the end of cycles *w* + 1 and *w* + 2, and the restart discards both loads and the ready they would set, so only the new fetch fills the word registers. Writing the run bit as 0 stops the group in the next cycle. The accumulators keep their values through stops and starts and are cleared only by the core reset.
 
@@ -198,7 +198,7 @@ with ``h[g]`` the unsigned 8-bit harmonic number from ``HARMONIC``. All four gro
 
 * ``tx_phase[g]`` = prog_phase[g](*t* - 2) + term(*t* - 2) + h[g](*t* - 1) · c(*t* - 1), mod 65536
 * ``tx_amp[g]`` = prog_amp[g](*t* - 2)
-* ``tx_valid[g]`` = 1 when group *g* was running in cycle *t* - 2 and the core is out of reset
+* ``tx_valid[g]`` = 1 when group *g* was running in cycle *t* - 2 and the core reset was not active in cycle *t* - 1
 
 Here a value at cycle *x* is the register's content during that cycle. ``clk_tx`` is ``clk_core`` inverted. The output flops launch on the rising edge of ``clk_core``, which is the falling edge of ``clk_tx``, so the data are centred on the rising edge of ``clk_tx``.
 
@@ -289,7 +289,7 @@ The macros have a typical Liberty view only and drive read data after the fallin
 
 On port 1 the read data go into the datapath registers that use them, those of the gate window and the offset through their load enable.
 
-Every timing figure on the half-cycle paths carries a 10% derate on the typical view and is an estimate. The unused port 1 of each breakpoint table is disabled and its inputs, its clock among them, are tied low. Each macro sits behind a wrapper (``sram_512x32``, ``sram_256x32``). Clock gates (``clock_gate``, on sky130_fd_sc_hd__sdlclkp), synchronizers (``sync_bit``), reset synchronizers and the ``clk_tx`` inverter (``clock_inverter``) have wrappers too.
+Every timing figure on the half-cycle paths carries a 10% derate on the typical view and is an estimate. The unused port 1 of each breakpoint table is disabled by its chip select (``csb1``), which is tied high, and its clock and address are tied low. Each macro sits behind a wrapper (``sram_512x32``, ``sram_256x32``). Clock gates (``clock_gate``, on sky130_fd_sc_hd__sdlclkp), synchronizers (``sync_bit``), reset synchronizers and the ``clk_tx`` inverter (``clock_inverter``) have wrappers too.
 
 Clocks
 ======
@@ -342,7 +342,7 @@ Each domain has its own active-low reset. The rule for every crossing is that a 
      - the core, both pointers of every FIFO and their synchronizers, the event toggles, the bridge's request toggle, acknowledge synchronizer and ``bus_request`` register
    * - ``rst_rx_n``
      - 100 ns
-     - the capture flops and sample pairing of every lane
+     - the FIFO write enable and the restart state of every lane (the capture flops have no reset)
    * - ``hresetn``
      - 2 ``hclk`` cycles
      - the bridge's response state and read data, synchronously
@@ -350,11 +350,11 @@ Each domain has its own active-low reset. The rule for every crossing is that a 
      - 3 ``clk_tmg`` cycles
      - the sampling of the event lines
 
-``rst_core_n`` is sampled by a two-flop synchronizer in ``clk_core`` that asserts and releases the core reset synchronously. The core reset acts from the second ``clk_core`` rising edge after ``rst_core_n`` falls to the second edge after it rises. The core logic therefore never sees a reset edge inside its setup window, and the transmit output flops, which are cleared synchronously, change only just after a ``clk_core`` edge. ``rst_core_n`` also enters a reset synchronizer in ``clk_rx``, ``hclk`` and ``clk_tmg`` each, asserted asynchronously and released after two edges of that clock. The minimum length is the longest of three times, rounded up: two cycles of the slowest receive clock for the release (50 ns), the end of an AHB transfer in flight, and sixteen core cycles (192 ns). The fall clears both bridge toggles at once, so a transfer in flight ends within five ``hclk`` cycles (100 ns, interface description, Where requests meet) whatever its access class. The longest transfer, a breakpoint read behind a fetch of 12 ``hclk`` cycles, therefore does not set the length.
+``rst_core_n`` is sampled by a two-flop synchronizer in ``clk_core`` that asserts and releases the core reset synchronously. The core reset acts from the second ``clk_core`` rising edge after ``rst_core_n`` falls to the second edge after it rises. The core logic therefore never sees a reset edge inside its setup window, and the transmit output flops, which are cleared synchronously, change only just after a ``clk_core`` edge. ``rst_core_n`` also enters a reset synchronizer in ``clk_rx``, ``hclk`` and ``clk_tmg`` each, asserted asynchronously and released after two edges of that clock. The minimum length is the longest of three times, rounded up: two cycles of the slowest receive clock for the release (50 ns), the end of an AHB transfer in flight, and sixteen core cycles (192 ns). The fall clears the bridge's request toggle at once and its acknowledge toggle with the core reset, so a transfer in flight ends within five ``hclk`` cycles (100 ns, interface description, Where requests meet) whatever its access class. The longest transfer, a breakpoint read behind a fetch of 12 ``hclk`` cycles, therefore does not set the length.
 
-While the core is in reset, ``tx_valid`` and the other transmit outputs are 0, event pulses are dropped, samples are not taken, and an AHB access completes with an ERROR response and no effect. The bridge learns of the release through two synchronizers, so a transfer whose address phase is at one of the first six rising ``hclk`` edges after ``rst_core_n`` rises can still get ERROR. Every later transfer is performed. An AHB write that is in flight when ``rst_core_n`` falls gets an ERROR response and may or may not be written. Registers return to their reset values. The tables keep their contents. ``rst_core_n`` does not act on the capture flops or the sample pairing. After it rises alone, the first sample is written at the third rising ``clk_rx`` edge and carries no restart flag, because the core reset itself restarts the beam gate and the cavity sums.
+The transmit output flops are cleared at the first edge at which the core reset is active, the third rising ``clk_core`` edge after ``rst_core_n`` falls, so in the first cycle of the reset they still show the values loaded at the second edge. From then on ``tx_valid`` and the other transmit outputs are 0 until the reset ends. While the core is in reset, event pulses are dropped, samples are not taken, and an AHB access completes with an ERROR response and no effect. The bridge learns of the release through two synchronizers, so a transfer whose address phase is at one of the first six rising ``hclk`` edges after ``rst_core_n`` rises can still get ERROR. Every later transfer is performed. An AHB read or write whose data phase has not reached its last cycle when ``rst_core_n`` falls gets an ERROR response, and a write may or may not be performed. A fall in the last cycle of the data phase, in which ``ahb_hreadyout`` is already 1, leaves the OKAY response. Registers return to their reset values. The tables keep their contents. ``rst_core_n`` does not act on the capture flops. After it rises alone, the first sample is written at the third rising ``clk_rx`` edge and carries no restart flag, because the core reset itself restarts the beam gate and the cavity sums.
 
-``rst_rx_n`` alone clears the capture flops and the sample pairing through a reset synchronizer in ``clk_rx``. After it rises, the first sample is captured at the third rising ``clk_rx`` edge, or at the fourth when the release falls in the setup window of the first. The first rising ``clk_rx`` edge after ``rst_rx_n`` or ``rst_core_n`` falls can still write the sample captured before it, and nothing later is written while the reset is low. The FIFO pointers are kept, so the words already written are read out as usual. The first sample after the release carries the restart flag, so the beam gate waits for the next marked sample and the cavity sums start afresh.
+``rst_rx_n`` alone stops the FIFO writes and clears the restart state of every lane through a reset synchronizer in ``clk_rx``. The capture flops have no reset. After it rises, the first sample is captured at the third rising ``clk_rx`` edge, or at the fourth when the release falls in the setup window of the first. The first rising ``clk_rx`` edge after ``rst_rx_n`` or ``rst_core_n`` falls can still write the sample captured before it, and nothing later is written while the reset is low. The FIFO pointers are kept, so the words already written are read out as usual. The first sample after the release carries the restart flag, so the beam gate waits for the next marked sample and the cavity sums start afresh.
 
 ``hresetn`` may fall at any time and must be released synchronously to ``hclk``, as AHB-Lite requires. The bridge samples it at every rising ``hclk`` edge like the other AHB inputs and clears its response state and read data there. Nothing in the bridge has an asynchronous ``hresetn`` clear, and the held registers, the address capture and the request toggle are never cleared by ``hresetn``. Every request launch is therefore decided from registered state, so a transfer reaches the core whole or not at all (the outcomes are in the interface description, Where requests meet). A transfer in the first cycle after the release is taken and performed. A request that was already passed to the core is still performed, and the bridge issues no new request until it is acknowledged.
 
@@ -437,7 +437,7 @@ Power
 
 The grid uses met1 rails, met4 vertical straps and met5 horizontal straps. Signal routing uses met1 to met4 only. The met5 straps cross the SRAMs and connect to their met4 rings (``vccd1``, ``vssd1``). The block is fed at the ends of its met5 straps on the west and east edges, and the static drop on each rail must stay within 3% with 5 mW for each SRAM.
 
-The met1 rails are 0.48 um wide. The met4 straps are 1.6 um wide at a pitch of 27.14 um, and the met5 straps 3.2 um wide at a pitch of 27.2 um for each net, the two nets alternating. The met5 width is set by the vias, not by the drop. A via4 cut is 0.8 um square at 0.8 um spacing, with 0.31 um of met5 enclosure, so a strap of 1.6 um takes one cut at each crossing and a strap of 3.2 um takes two. Where a met5 strap overlaps the end of a met4 strap at an SRAM halo by less than two cuts, the via keeps one cut. The kit's DC limit is 2.49 mA for each via4 cut. The drop analysis puts each SRAM's whole current (5 mW, 2.8 mA at 1.8 V) into its ring at one node, and the via4 beside that node carried 2.70 mA with one cut. Every segment of the grid is held to the kit's DC limits (the technology LEF's ``DCCURRENTDENSITY``) by ``make current-density`` on the sign-off's drop analysis.
+The met1 rails are 0.48 um wide. The met4 straps are 1.6 um wide at a pitch of 27.14 um, and the met5 straps 3.2 um wide at a pitch of 27.2 um for each net, the two nets alternating. The met5 width is set by the vias, not by the drop. A via4 cut is 0.8 um square at 0.8 um spacing, with 0.31 um of met5 enclosure, so a strap of 1.6 um takes one cut at each crossing and a strap of 3.2 um takes two. Where a met5 strap overlaps the end of a met4 strap at an SRAM halo by less than two cuts, the via keeps one cut. The kit's DC limit is 2.49 mA for each via4 cut. The drop analysis puts each SRAM's whole current (5 mW, 2.8 mA at 1.8 V) into its ring at one node. With 1.6 um met5 straps the via4 beside that node carried 2.70 mA with one cut (ninth layout), and with 3.2 um straps the worst via4 carries 3.238 mA over two cuts, 0.650 of its limit (tenth layout). Every segment of the grid is held to the kit's DC limits (the technology LEF's ``DCCURRENTDENSITY``) by ``make current-density`` on the sign-off's drop analysis.
 
 Size
 ====
@@ -464,13 +464,13 @@ The first synthesis of the whole RTL (Yosys, ss Liberty, mapping for the 12 ns c
      - 8,542
      - 0.63
 
-One engine comes nearest the planned 38,000 cells, so ``CAV_ENGINES`` is 1 and each cavity lane is summed over four samples. The planned size is therefore about 66,700 cells at synthesis with one engine, in place of the first estimate, and the limits' ceiling of 76,000 synthesized cells holds it. Each engine costs about 13,500 cells. With scan flops the cell area is 0.468 mm\ :sup:`2`. Sized for 48% with a growth of a quarter for taps, trees and repair, and with 1.71 mm\ :sup:`2` of macros, the core is 2,826 by 1,692 um, and the placed block fills 47.1% of it. The outline is fixed at RTL freeze from the routed cell area.
+One engine comes nearest the planned 38,000 cells, so ``CAV_ENGINES`` is 1 and each cavity lane is summed over four samples. The planned size is therefore about 66,700 cells at synthesis with one engine, in place of the first estimate. The limits plan 76,000 synthesized cells, and the signoff command's size check allows up to 114,000 without buffers and ties (64,744 on the tenth layout). Each engine costs about 13,500 cells. With scan flops the cell area is 0.468 mm\ :sup:`2`. Sized for 48% with a growth of a quarter for taps, trees and repair, and with 1.71 mm\ :sup:`2` of macros, the first sizing gave a core of 2,826 by 1,692 um, which the first placed block filled to 47.1%. The outline was then fixed at RTL freeze from the routed cell area, with a core of 2,825.78 by 1,708.16 um, which the tenth layout fills to 47.98%.
 
 RTL freeze
 ==========
 
-The RTL under ``rtl/`` is frozen at the revision that holds this section, the RTL of the first full layout. From the freeze on, an RTL change needs a reason from a timing, sign-off or skew report, a review finding or a failing test, and its commit names that reason. The outline stays as sized from the synthesized area: a die of 2,845.90 by 1,729.04 um with the core from (10.12, 10.88) to (2,835.90, 1,719.04) um.
+The RTL under ``rtl/`` is frozen at the revision that holds this section, the RTL of the first full layout. From the freeze on, an RTL change needs a reason from a timing, sign-off or skew report, a review finding or a failing test, and its commit names that reason. The outline is frozen: a die of 2,845.90 by 1,729.04 um with the core from (10.12, 10.88) to (2,835.90, 1,719.04) um.
 
 Two changes follow the first layout's RTL (de67eb8). The first ties the clock of each breakpoint table's unused port low: hung on the register tree, these pins face the die edge and had 0.29 to 0.33 ns of clock slew at the typical corner in sign-off, against 0.15 ns, and took their leaves' flops over the limit too.
 
-The second comes from the sign-off timing and load reports of the fourth layout. Setup at ss in ``func`` missed by 0.183 ns on the SRAM read paths into the bus read register, and the SRAM read-data pins carried up to 74.67 fF against their limit of 27.56 fF (51.34 fF at worst on port 0). Setup at ss in ``shift`` missed by 0.056 ns on the bridge's bounded crossing from ``held_addr`` through the register decode to ``response_data``, and about 12,700 of the 31,400 timed endpoints lay under crossing exceptions. Each port 0 read-data pin now drives one capture register (see Memories), and the bridge copies its held request into ``clk_core`` registers, so the crossing ends at the copies (see Clocks). The port 1 read-data pins are left to the layout, which must place their registers beside the macros. An AHB table read answers two core cycles later and a register access one cycle later, and a breakpoint is ready one cycle later. The same change removes the asynchronous ``hresetn`` clear from the bridge (design review, F1).
+The second comes from the sign-off timing and load reports of the fourth layout. Setup at ss in ``func`` missed by 0.183 ns on the SRAM read paths into the bus read register, and the SRAM read-data pins carried up to 74.67 fF against their limit of 27.56 fF (51.34 fF at worst on port 0). Setup at ss in ``shift`` missed by 0.056 ns on the bridge's bounded crossing from ``held_addr`` through the register decode to ``response_data``, and about 12,700 of the 31,400 timed endpoints lay under crossing exceptions. Each port 0 read-data pin now drives one capture register (see Memories), and the bridge copies its held request into ``clk_core`` registers, so the crossing ends at the copies (see Clocks). The port 1 read-data pins are left to the layout, which must place their registers beside the macros. An AHB table read answers two core cycles later and a register access one cycle later, and a breakpoint is ready one cycle later. The same change removes the asynchronous ``hresetn`` clear from the bridge (design review, T1).

@@ -19,13 +19,13 @@ Causes and fixes
      - RTL: a capture register beside each macro's port 0 (``u_tables.*_read_data``), the table select into ``bus_rdata`` in the next cycle with a whole cycle. A table read answers two core cycles later (interface description, Transfer timing).
    * - setup, ``shift``
      - The held address and data (``hclk``) drove the register decode and mux, every register's write data and the table access combinationally in ``clk_core``, under the 12 ns bound. The AHB request exception reached 2,089 endpoints (OpenSTA, one path per endpoint from ``held_*`` to ``clk_core``, on the clock-tree database of the old RTL).
-     - RTL: the bridge copies the held request into ``clk_core`` registers on the synchronized toggle, so the crossing is flop to flop. The exception now reaches 47 endpoints, the copies. The sign-off's count of excepted endpoints fell from 12,684 to 4,288 (of 32,277 timed). The change was reviewed first (design review T1 to T3), and T1 made ``hresetn`` a sampled reset.
+     - RTL: the bridge copies the held request into ``clk_core`` registers on the synchronized toggle, so the crossing is flop to flop. The exception now reaches 47 endpoints, the copies. The sign-off's count of excepted endpoints fell from 12,684 to 4,288 (of 32,277 timed) on the fifth layout, and is 4,410 of 32,338 on the tenth. The change was reviewed first (design review T1 to T3), and T1 made ``hresetn`` a sampled reset.
    * - load on read-data pins
      - The first load of each pin lay up to 500 um away, since four word registers of a sequencer and the bus select hung on every port-0 pin.
-     - Each used read-data pin now drives one capture flop, placed by the placement stage in the first row beyond the macro halo in front of the pin. The floorplan check holds every load within 25 um (farthest 22.3 um). The longest read-data net at global route has 165.6 um of guides, against 545.1 um on the fourth layout's placement.
+     - Each used read-data pin now drives one capture flop, placed by the placement stage in the first row beyond the macro halo in front of the pin. The floorplan check holds every load within 25 um (farthest 22.3 um). The longest read-data net at global route had 165.6 um of guides on the fifth layout, against 545.1 um on the fourth layout's placement (tenth layout: see Read-data nets at global route).
    * - clock slew at typical
      - The 32 registers of a sequencer word gate lie along the breakpoint table's edge, up to 959 um apart, and the gate drove them directly.
-     - Each gate drives mid buffers of at most four leaves of at most 20 registers within 150 um. The clock stage report lists every gate: the largest span is 716 um over 7 leaves, and the worst register clock slew behind a gate is 0.124 ns at ss on the placement estimate.
+     - Each gate drives mid buffers of at most four leaves of at most 20 registers within 150 um. The clock stage report lists every gate: the largest span was 716 um over 7 leaves on the fifth layout, and the worst register clock slew behind a gate 0.124 ns at ss on the placement estimate (989.5 um and 0.129 ns on the tenth).
    * - clk_core insertion
      - The tree builder's tree had seven clkbuf_16 levels, with overloaded stages (0.73 ns into 0.49 pF with 0.74 ns of input slew).
      - The tree is laid out by the clock stage (specification, Clock trees): spine, tap, mid and leaf levels by bisection from the south pin, trunk nets at twice width and spacing, gates and outer registers on side trees balanced by measurement.
@@ -342,7 +342,7 @@ Ninth layout rebuilt
 
 The ninth layout was built again on a new machine with signoff 1.6d, by ``make signoff THREADS=8`` on a clean checkout of commit e99340b, in 2 h 8 min from synthesis to the last own check. Every stage gave the same figures: the global placement ended at the same wire length in the same iteration, the ECO took out the same 14 balance buffers, and the sign-off's setup slack (+0.008626 ns), hold slack (+0.030586 ns), cell area, wire length and power equal those of the first build to the last digit.
 
-``signoff run`` ended ``SIGNOFF FAIL llrf (not signed off): 28 passed; failed: record``, on ``excepted_endpoints: 4410, recorded as 4396``. Commit e99340b holds the ``runs/signoff.csv`` of the eighth layout, since the first build of the ninth wrote its record with ``--record`` and that record came to main only in commit 27163ea. Every own check passed. The same build was then judged again from a checkout of commit 27163ea, where no stage had changed and ``make signoff`` ran only the signoff command and the own checks. It ended ``SIGNOFF PASS llrf: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`` and ``signoff command and own checks completed without failure``, with ``record`` passing on all 19 figures. Release 1.1 is therefore commit 27163ea, the first commit at which ``make signoff`` on a clean checkout passes whole.
+``signoff run`` ended ``SIGNOFF FAIL llrf (not signed off): 28 passed; failed: record``, on ``excepted_endpoints: 4410, recorded as 4396``. Commit e99340b holds the ``runs/signoff.csv`` of the eighth layout, since the first build of the ninth wrote its record with ``--record`` and that record came to main only in commit 27163ea. Every own check passed. The same build was then judged again from a checkout of commit 27163ea, where no stage had changed and ``make signoff`` ran only the signoff command and the own checks. It ended ``SIGNOFF PASS llrf: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`` and ``signoff command and own checks completed without failure``, with ``record`` passing all 19 of its items. Release 1.1 is therefore commit 27163ea, the first commit at which ``make signoff`` on a clean checkout passes whole.
 
 Tenth layout
 ============
@@ -396,7 +396,7 @@ Global placement ended at the same wire length in the same iteration, and the gl
 
 The first run from the power grid ended ``SIGNOFF PASS llrf: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults``, with ``record`` passing against the ninth layout's figures, and every own check passed. The run with ``--record`` ended ``SIGNOFF PASS llrf: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`` and ``make signoff: signoff command and own checks completed without failure``, the current density check and its bad case among them. The setup margin in ``func`` rose by 0.16 ns through the different detailed route, not through the grid change itself, and a later route of the same design can give less.
 
-This layout was not built by one ``make signoff`` from an empty build folder. Its stages up to taps come from such a build of e99340b, and the content stamps found their inputs unchanged at 7f5a219.
+The run with ``--record`` did not build this layout from an empty build folder. Its stages up to taps came from such a build of e99340b, and the content stamps found their inputs unchanged at 7f5a219. The whole layout was built from an empty build folder later, at commit 8714776 (below).
 
 Tenth layout from an empty build folder
 ---------------------------------------
@@ -414,8 +414,34 @@ Tenth layout from an empty build folder
    ...
    make signoff: signoff command and own checks completed without failure
 
-Every figure of the signoff command's report equals that of the tenth layout, apart from the wall time of the RTL simulation, and ``record`` passed on all 19 recorded figures. The own checks gave the same results: the skew report at both corners (clk_core skew 0.510 ns at ss and 0.196 ns at ff), utilization 47.98%, the scan chain check, scan shift through all 16 chains, the four-state simulation (0 of 200 samples with an unknown control output) and current density (0.650 at the worst via4). Each bad case failed, as it must. ``lock`` is not applicable because the clone stands alone.
+Every figure of the signoff command's report equals that of the tenth layout, apart from the wall time of the RTL simulation, and ``record`` passed all 19 of its items, every one of the 17 recorded figures among them. The own checks gave the same results: the skew report at both corners (clk_core skew 0.510 ns at ss and 0.196 ns at ff), utilization 47.98%, the scan chain check, scan shift through all 16 chains, the four-state simulation (0 of 200 samples with an unknown control output) and current density (0.650 at the worst via4). Each bad case failed, as it must. ``lock`` is not applicable because the clone stands alone.
 
 ``make handoff handoff-check`` in the same checkout then built and loaded every view (``handoff-check: every view loaded, none warned``). The LEF, Liberty models, netlists, SDC files and scan chain table equal those of release 1.2 byte for byte, and the SPEF files differ only in their ``*DATE`` line.
 
 This is the run that the closure of the tenth layout lacked. One ``make signoff`` on a clean checkout of main ends in ``SIGNOFF PASS`` with every own check passing.
+
+Read-data nets at global route
+------------------------------
+
+The tenth layout's global route stage reports ``longest SRAM read-data net: 310.5 um of guides, u_tables.u_integrator_ram.u_sram/dout1[10]``, where the fifth layout's longest had 165.6 um. The stage was run again on a copy of the tenth layout's ``10_cts.odb``, with a read of the guides after the first global route and after the repair added to a copy of the stage script, and its log equalled the clean build's line for line. At the tree stage 256 read-data pins drive their capture flop directly and 48 drive the gate in front of one (port 1 of the gate-window and offset tables, through the load enable), every load pin 8.6 to 26.5 um from its read-data pin (the sum of the distances in x and y). The first global route took three of these nets far around (routing cells covered, against the distance between the pins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read-data pin
+     - Routing cells covered (um)
+     - Pins apart (um)
+   * - ``u_window_ram.u_sram/dout0[1]``
+     - 310.5
+     - 13.4
+   * - ``u_integrator_ram.u_sram/dout1[0]``
+     - 289.8
+     - 10.3
+   * - ``u_integrator_ram.u_sram/dout1[10]``
+     - 131.1
+     - 17.7
+   * - next longest (``u_offset_ram.u_sram/dout1[0]``)
+     - 82.8
+     - 13.4
+
+The repair after the first route then split each of the three with a clkbuf_2 or buf_2 (``wire2199`` to ``wire2204``, six buffers), so 3 of the 304 read-data nets were repaired, against none asked for. The signoff command's load and slew checks pass on every read-data pin at every corner. The guides of the detours run along the first rows in front of the macro, where the capture flops, their clock leaves and the scan links share met1 to met3 with the pin escapes, but the stage gives no per-layer capacity of the routing cells, so the exact resource that ran out is not known. No fix was tried on this layout. Holding the read-data nets to their short routes is open.

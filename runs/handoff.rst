@@ -4,7 +4,7 @@ Hand-off views, first
 
 The block goes to chip integration as a hard macro with the views below. ``make handoff`` builds them into ``build/llrf/handoff/`` from the layout that the last sign-off run judged (``build/llrf``) and the sign-off's own extraction (``build/signoff/llrf``), and ``make handoff-check`` loads each view once and fails on any load that errors, warns or finds nothing. The Makefile takes both targets in with ``include flow/handoff.mk`` after its ``include flow/flow.mk``.
 
-This run was made with ``HANDOFF_IN``, ``HANDOFF_SPEF`` and ``HANDOFF_OUT`` pointing at a copy of the final layout and its parasitics in ``build/handoff-dev``, at ``THREADS=4``. Its ``final.odb`` and ``final.gds`` have the sha256 that the sign-off report records for ``build/llrf/final.odb`` (982cb29c...) and ``build/llrf/final.gds`` (c5ce627a...), and both targets refuse a layout that differs. ``make handoff`` took 171 and 223 s in two runs from an empty folder and 1.2 s with nothing to do, ``make handoff-check`` 79 and 82 s.
+This first run was made on the fourth layout (RTL 12d4d0b), with ``HANDOFF_IN``, ``HANDOFF_SPEF`` and ``HANDOFF_OUT`` pointing at a copy of the final layout and its parasitics in ``build/handoff-dev``, at ``THREADS=4``. Its ``final.odb`` and ``final.gds`` have the sha256 that the sign-off report records for ``build/llrf/final.odb`` (982cb29c...) and ``build/llrf/final.gds`` (c5ce627a...), and both targets refuse a layout that differs. ``make handoff`` took 171 and 223 s in two runs from an empty folder and 1.2 s with nothing to do, ``make handoff-check`` 79 and 82 s.
 
 Views
 =====
@@ -183,7 +183,7 @@ Integration notes
 The Liberty models cannot express the following, which the chip constraints must carry.
 
 - clk_tx is a generated clock of clk_core, inverted. The model has only the arc from clk_core, so the chip must create the clock on the block's ``clk_tx`` pin or on its own pin (``-divide_by 1 -invert``) and time the transmit outputs against it, 4.2 ns either side of its rising edge.
-- The clk_core tree up to the transmit flops and the inverter (about 3.3 ns at ss) lies inside both the data arcs and the clk_tx arc. The chip timer cannot remove its reconvergence pessimism, so a chip-level derate on the block's arcs counts it twice.
+- The clk_core tree up to the transmit flops and the inverter (about 3.3 ns at ss on the fourth layout, 2.868 ns on the tenth) lies inside both the data arcs and the clk_tx arc. The chip timer cannot remove its reconvergence pessimism, so a chip-level derate on the block's arcs counts it twice.
 - The models carry no derates, since ``write_timing_model`` sets them aside. The flat block's 5% (10% on the SRAMs) cost up to 0.35 ns of port slack at ss and 0.13 ns of hold at ff (tables above).
 - Output and clock arcs carry the late delay only, since no early model is written. Hold at the outputs through the model thus uses the late delay, which here differs from the flat block by at most 16 ps.
 - Check arcs and clock tree arcs are scalars that do not follow the input or clock slew.
@@ -195,7 +195,7 @@ The Liberty models cannot express the following, which the chip constraints must
 .. list-table::
    :header-rows: 1
 
-   * - Mean clock arrival (ns)
+   * - Mean clock arrival, fourth layout (ns)
      - clk_core
      - clk_rx
      - hclk
@@ -219,7 +219,7 @@ The Liberty models cannot express the following, which the chip constraints must
 Not checked
 ===========
 
-The LEF carries no antenna data, which ``write_abstract_lef`` does not write, so antenna rules at the block's pins are not checked from it. The GDS was only loaded, its DRC and LVS standing on the sign-off of the same file. The loads of the netlists, SDC and SPEF need the SRAM views of ``build/llrf/views`` (typical only, without the 0.04 ns input limit), which are not part of the hand-off. No tool other than OpenROAD, OpenSTA and KLayout read the views. The layout itself stands at a sign-off verdict of FAIL, on the antenna pending row and two SRAM read-data loads, with setup at ss and the clock slew at tt still open.
+The LEF carries no antenna data, which ``write_abstract_lef`` does not write, so antenna rules at the block's pins are not checked from it. The GDS was only loaded, its DRC and LVS standing on the sign-off of the same file. The loads of the netlists, SDC and SPEF need the SRAM views of ``build/llrf/views`` (typical only, without the 0.04 ns input limit), which are not part of the hand-off. No tool other than OpenROAD, OpenSTA and KLayout read the views. The fourth layout itself stood at a sign-off verdict of FAIL, on the antenna pending row and two SRAM read-data loads, with setup at ss and the clock slew at tt still open. The views of the signed-off tenth layout are in Release 1.2 views below.
 
 Release 1.0 views
 =================
