@@ -9,6 +9,8 @@ Release 1.2 of ``llrf`` is tagged ``v1.2``. The tagged commit holds the RTL (78d
 
 The tagged commit was later built by one ``make signoff THREADS=8`` on a clean checkout, from an empty build folder, in 2 h 25 min. Every stage gave the same database as before, the GDS differing only in its time stamps, and the run ended ``SIGNOFF PASS llrf: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`` with every own check passing. ``make handoff handoff-check`` in that checkout built the same views and loaded each (runs/closure.rst, Tenth layout from an empty build folder).
 
+Commit 8bdb34d, after the tag, leaves the RTL, constraints and flow as they are. It adds three testbench checks, a bad case for the scan chain check, and corrections to the specification and the interface description where they did not say what the RTL does: the transmit outputs in the first cycle of a core reset, slot-table writes held for more than one cycle, an event pulse in the cycle of a run command, ``COMMON`` updated by bunches, a core reset in the last cycle of a data phase, and what ``rst_rx_n`` clears. ``make signoff`` on a clean checkout of 8bdb34d built the same layout and ended ``SIGNOFF PASS`` with every own check passing (runs/closure.rst, Tenth layout at commit 8bdb34d). The release views stand for it.
+
 Changes from release 1.1
 ------------------------
 
@@ -64,7 +66,7 @@ The RTL, constraints, outline, pins and clock trees are unchanged. The detailed 
 Known weaknesses
 ----------------
 
-The ECO times the nets that it changes with wire-load models, and the route after it moves the slack by tens of picoseconds, so the setup margin depends on the route. SRAM read paths rest on the kit's typical-only SRAM view with a 10% derate, so their slacks are estimates. Scan capture has no constraints of its own and is not timed. The current density check uses the drop analysis at the typical corner against the kit's limits at 90 C, and that analysis feeds each SRAM's current into its ring at one node. The lock check of the signoff command compares nothing in a checkout that stands alone.
+The ECO times the nets that it changes with wire-load models, and the route after it moves the slack by tens of picoseconds, so the setup margin depends on the route. SRAM read paths rest on the kit's typical-only SRAM view with a 10% derate, so their slacks are estimates. Scan capture has no constraints of its own and is not timed. The current density check uses the drop analysis at the typical corner against the kit's limits at 90 C, and that analysis feeds each SRAM's current into its ring at one node. The lock check of the signoff command compares nothing in a checkout that stands alone. Three of the 304 SRAM read-data nets are detoured by the global router and get a buffer from the repair at global route, where none should need one (runs/closure.rst, Read-data nets at global route).
 
 Release 1.1
 ===========

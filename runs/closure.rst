@@ -445,3 +445,24 @@ The tenth layout's global route stage reports ``longest SRAM read-data net: 310.
      - 13.4
 
 The repair after the first route then split each of the three with a clkbuf_2 or buf_2 (``wire2199`` to ``wire2204``, six buffers), so 3 of the 304 read-data nets were repaired, against none asked for. The signoff command's load and slew checks pass on every read-data pin at every corner. The guides of the detours run along the first rows in front of the macro, where the capture flops, their clock leaves and the scan links share met1 to met3 with the pin escapes, but the stage gives no per-layer capacity of the routing cells, so the exact resource that ran out is not known. No fix was tried on this layout. Holding the read-data nets to their short routes is open.
+
+Tenth layout at commit 8bdb34d
+------------------------------
+
+Commit 8bdb34d adds the chain check's bad case (``make check-scan-bad``) to the own checks of ``make signoff``, three new checks to the testbench (other-row writes in ``test=collide``, a window word past the last slot in ``test=short_turn``) and corrections to the documents. RTL and flow are those of 7f5a219. ``make signoff THREADS=8`` ran on a clean clone of 8bdb34d from an empty build folder, from synthesis to the last own check in 2 h 22 min. ``11_global_route.odb``, ``12_route.odb``, ``12_eco.odb`` and ``final.odb`` are the same files, byte for byte, as those of the build of 8714776, and ``final.gds`` again differs only in its time stamps.
+
+.. code-block:: text
+
+   PASS  bench        18 of 18 items passed, 40 s
+   PASS  mutants      2 of 2 items passed, 112 s
+   PASS  coverage     3 of 3 items passed, 135 s
+   PASS  gatesim      24 of 24 items passed, 193 s
+   PASS  drc          3 of 3 items passed, 1643 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS llrf: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   ...
+   check_floorplan.py reported every broken chain, as it must
+   ...
+   make signoff: signoff command and own checks completed without failure
+
+Every figure of the report equals that of the build of 8714776 except the wall time of the RTL simulation (5.7 s, was 4.9 s). The workload run's cycle count, a recorded figure, is unchanged at 9,851. The skew reports at both corners are the same files. The own checks passed, and each bad case failed as it must, the new one among them. The hand-off views were not built again, because the layout and the sign-off's extraction that they come from are unchanged.

@@ -169,5 +169,23 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 0
      - 0 (signoff drc passed)
      - 0.555
+   * - tenth layout's global route stage again from its ``10_cts.odb``, with the read-data nets' guides read after the first route and after repair; three nets detoured and buffered, no fix tried (closure.rst, Read-data nets at global route)
+     - 78dae99, flow 7f5a219
+     - global route
+     - -1.42 (stage estimate)
+     - -181.15 (stage estimate)
+     - +0.05 (stage estimate)
+     - 0
+     -
+     -
+   * - tenth layout at 8bdb34d (new testbench checks, chain check's bad case), make signoff on a clean clone from an empty build folder, same databases, SIGNOFF PASS with record and every own check (closure.rst, Tenth layout at commit 8bdb34d)
+     - 78dae99, flow 7f5a219, records 8bdb34d
+     - full sign-off, GDS
+     - +0.165
+     - 0
+     - +0.031
+     - 0
+     - 0 (signoff drc passed)
+     - 0.555
 
 ``runs/signoff.csv`` is written by the signoff command (``signoff run signoff/llrf.toml --record``) from the tenth layout's run, and its check ``record`` compares later runs with it.
