@@ -33,7 +33,7 @@ ci: model-test mutants ci-flow early
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run (never in CI)
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := skew-report skew-report-bad utilization utilization-bad check-scan check-scan-bad scan-shift scan-shift-bad \
-  reset-xcheck reset-xcheck-bad current-density current-density-bad
+  reset-xcheck reset-xcheck-bad current-density current-density-bad read-nets read-nets-bad
 
 signoff: final routed-image
 	@status=0; \

@@ -138,8 +138,11 @@ Project checks
    * - current density in the supply grid against the kit's DC limits
      - ``make current-density``
      - one met1 segment carrying 0.1 A (``make current-density-bad``)
+   * - every SRAM read-data net at global route reaches the cells that it reached after the clock stage, so that no repair touched it
+     - ``make read-nets``
+     - a copy of the global-route database with a buffer in front of one read-data net's flop (``make read-nets-bad``)
 
-``make signoff`` runs the skew report, utilization, chain check, scan shift, four-state simulation and current density check, each with its bad case, after the signoff command. The skew report then reads the signoff run's extracted parasitics for its corner. The model self-test and the floorplan check run in ``make ci``.
+``make signoff`` runs the skew report, utilization, chain check, scan shift, four-state simulation, current density check and read-data net check, each with its bad case, after the signoff command. The skew report then reads the signoff run's extracted parasitics for its corner. The model self-test and the floorplan check run in ``make ci``.
 
 The four-state simulation uses the synthesized netlist with the kit's cell models, because Icarus does not read the ``inside`` operator of the bridge RTL.
 

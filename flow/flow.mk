@@ -339,3 +339,19 @@ current-density-bad: $(SKEW_DB)
 	@grep -Eq "^current density: FAIL, [0-9]+ segments over" build/current_density_bad/run.log || { tail -12 build/current_density_bad/run.log; exit 1; }
 	@awk '$$1 == "met1" && $$2 > 1 { found = 1; print } END { exit !found }' build/current_density_bad/report.txt || { echo "met1 not over its limit"; exit 1; }
 	@echo "current_density.tcl failed a met1 segment at 0.1 A, as it must"
+
+# SRAM read-data nets at global route: each still reaches the cells it reached after the
+# clock stage, so that no repair touched it; the bad case puts a buffer on one of them
+.PHONY: read-nets read-nets-bad
+
+read-nets: $(FLOW_OUT)/10_cts.odb $(FLOW_OUT)/11_global_route.odb
+	$(OPENROAD) -no_splash -exit -python flow/read_nets.py $^ --report $(FLOW_OUT)/reports/read_nets.txt
+
+read-nets-bad: $(FLOW_OUT)/10_cts.odb $(FLOW_OUT)/11_global_route.odb
+	@mkdir -p build/read_nets_bad
+	$(OPENROAD) -no_splash -exit -python flow/read_nets.py --break $(FLOW_OUT)/11_global_route.odb build/read_nets_bad/11_global_route.odb
+	@if $(OPENROAD) -no_splash -exit -python flow/read_nets.py $< build/read_nets_bad/11_global_route.odb > build/read_nets_bad/run.log 2>&1; then \
+	  tail -12 build/read_nets_bad/run.log; echo "read_nets.py passed a buffered read-data net"; exit 1; \
+	fi
+	@grep -q "^FAIL .*read_nets_bad_buffer/A at global route" build/read_nets_bad/run.log || { tail -12 build/read_nets_bad/run.log; exit 1; }
+	@echo "read_nets.py rejected a buffered read-data net, as it must"
