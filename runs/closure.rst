@@ -444,7 +444,7 @@ The tenth layout's global route stage reports ``longest SRAM read-data net: 310.
      - 82.8
      - 13.4
 
-The repair after the first route then split each of the three with a clkbuf_2 or buf_2 (``wire2199`` to ``wire2204``, six buffers), so 3 of the 304 read-data nets were repaired, against none asked for. The signoff command's load and slew checks pass on every read-data pin at every corner. The guides of the detours run along the first rows in front of the macro, where the capture flops, their clock leaves and the scan links share met1 to met3 with the pin escapes, but the stage gives no per-layer capacity of the routing cells, so the exact resource that ran out is not known. No fix was tried on this layout. Holding the read-data nets to their short routes is open.
+The repair after the first route then split each of the three with a clkbuf_2 or buf_2 (``wire2199`` to ``wire2204``, six buffers), so 3 of the 304 read-data nets were repaired, against none asked for. The signoff command's load and slew checks pass on every read-data pin at every corner. The guides of the detours run along the first rows in front of the macro, where the capture flops, their clock leaves and the scan links share met1 to met3 with the pin escapes, but the stage gives no per-layer capacity of the routing cells, so the exact resource that ran out is not known. No fix was tried on this layout. The cause was found later, and the eleventh layout's floorplan removes it (Eleventh layout).
 
 Tenth layout at commit 8bdb34d
 ------------------------------
@@ -466,3 +466,66 @@ Commit 8bdb34d adds the chain check's bad case (``make check-scan-bad``) to the 
    make signoff: signoff command and own checks completed without failure
 
 Every figure of the report equals that of the build of 8714776 except the wall time of the RTL simulation (5.7 s, was 4.9 s). The workload run's cycle count, a recorded figure, is unchanged at 9,851. The skew reports at both corners are the same files. The own checks passed, and each bad case failed as it must, the new one among them. The hand-off views were not built again, because the layout and the sign-off's extraction that they come from are unchanged.
+
+Eleventh layout
+===============
+
+RTL 78dae99, flow b2b2de8: the tenth layout's flow with the SRAM edges that carry used pins on the north moved to 0.1 um below a global-routing cell boundary. ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran on a clean clone of b2b2de8 from an empty build folder, from 14:54 to the end of the signoff command at 17:08. The synthesized netlist was the tenth layout's, byte for byte. The layout is not signed off, and commit 5669d6b returns main to the tenth layout's floorplan.
+
+Cause of the detoured read-data nets
+------------------------------------
+
+The first global route of the tenth layout, run again on a copy of its ``10_cts.odb`` with a congestion report after every rip-up iteration (``global_route -congestion_report_iter_step 1``), named the edges. In the second iteration's report two of the three detoured nets share an overflowing vertical edge with other nets, out of the routing cell that holds their read-data pin:
+
+.. code-block:: text
+
+   violation type: Vertical congestion
+   	srcs: net:integrator_data\[0\] net:u_tables.integrator_read_data\[1\]
+   	comment: capacity:1 usage:2 overflow:1
+   	bbox = (745.2000, 469.2000) - (752.1000, 476.1000) on Layer -
+   violation type: Vertical congestion
+   	srcs: net:u_tables.u_window_ram.rdata0\[1\] net:u_tables.u_window_ram.rdata0\[2\] net:sram_input_buffer_279_out
+   	comment: capacity:2 usage:3 overflow:1
+   	bbox = (213.9000, 1649.1000) - (220.8000, 1656.0000) on Layer -
+
+(``integrator_data[10]`` met the same at 807.3 to 814.2 um in the fourth iteration.) The global router's cells are 6.9 um square from the die origin. The integrator and offset tables' top edges lay at 470.0 um, 0.8 um into the cell from 469.2 to 476.1 um, and the gate-window table's at 1652.5 um, 3.4 um into its cell. The router counts a macro's obstruction in its top row of cells as blocking the vertical edges upward over the macro's whole width (the congestion reports give them a capacity of 1 or 2; the router's source, ``applyObstructionAdjustment`` and ``addResourcesForPinAccess`` in its global router, keeps at least one track and adds one for each pin of a north edge). The rest of that cell, 6.1 um (3.5 um at the gate window) above the macro, is the halo, and its horizontal tracks are free, so nets that run along the macro use that strip and need the same few vertical edges to get into it and out again. Where two pins fell into one column, or another net took the edge, one read-data net went round. No read-data net of a south edge was detoured. ``global_route -grid_origin`` does not move the cells in this OpenROAD: runs with origins of 0.9 and 1.5 um gave the same guides as the origin at 0.
+
+The fix puts every SRAM edge with used pins on the north 0.1 um below a cell boundary (``macro_north_pin_gap`` in ``flow/config.tcl``): the pins' cell is then the macro's own top cell, whose horizontal tracks are blocked, and the cell above it is whole. The integrator and offset tables and breakpoint tables 2 and 3 moved 0.9 um down, the gate-window table 3.4 um up; the core and die are unchanged. On a copy of the tenth layout's ``10_cts.odb`` with the SRAMs moved so, the first global route took the longest read-data net to 41.4 um of routing cells and 75.9 um of guides, against 310.5 um and 358.8 um. In b2b2de8 the floorplan check held the north pin edges at that place and reported the former place off the grid for four macros of ``tests/cases/floorplan_bad.json``; CI (``.ci/run`` on a clean clone of b2b2de8) passed with the floorplan check at 0 failures.
+
+A new own check, ``make read-nets`` (``flow/read_nets.py``), compares every read-data net of ``11_global_route.odb`` with the same net in ``10_cts.odb`` and fails on any net whose loads differ. On the tenth layout's databases it failed on four nets: the three buffered ones (``wire2199``, ``wire2201``, ``wire2204``), and ``offset_data[0]``, which had an antenna diode from the repair at global route. Its bad case puts a buffer in front of one read-data net's flop in a copy of the database, which it must reject.
+
+Result
+------
+
+Global route: no overflow before or after the repair; clk_core +0.198 ns at ss and +0.040 ns of hold at ff (tenth layout +0.064 and +0.052 ns), ``longest SRAM read-data net: 117.3 um of guides, u_tables.u_integrator_ram.u_sram/dout0[21]`` (``reports/11_global_route.txt``), against 310.5 um. ``flow/read_nets.py`` of commit 9f11ed9 on this run's ``10_cts.odb`` and ``11_global_route.odb``:
+
+.. code-block:: text
+
+   read-data nets: 304 at global route, 304 at the clock stage, 0 failing
+   longest read-data net: 117.3 um of guides, u_tables.u_integrator_ram.u_sram/dout0[21]
+   farthest load: 42.0 um from its pin, u_tables.u_integrator_ram.u_sram/dout0[21] (pin to pin, in x plus y)
+     guides (um)  cells covered (um)  pins apart (um)  pin
+           117.3                55.2             42.0  u_tables.u_integrator_ram.u_sram/dout0[21]
+   antenna diodes on 6 read-data nets
+
+No read-data net was buffered, where three were on the tenth layout. Two weaknesses remain on these nets, and both are listed. The antenna repair at global route put a diode on six of them (three on the tenth layout), since the SRAM views give the read-data pins no diffusion area; the check counts diodes and does not fail on them. And the stage's first legalization, after it puts buffers beside the SRAM inputs on long nets, moved capture flops in front of the south edges' port 0: the D pin of the flop behind ``u_integrator_ram`` ``dout0[21]`` went from 19.3 um below the read-data pin at the clock stage to 35.6 um below it (``max displacement 14.1 u`` and ``6.8 u`` in the stage's two legalizations). The floorplan check holds the 25 um only on the placed database.
+
+Detailed route: 0 violations, one antenna net left for the ECO; clk_core +0.181 ns, hold -0.001 ns at one clk_core endpoint at ff (``reports/12_route.txt``), which the ECO repairs.
+
+The signoff command on the finished layout:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 19 items passed, 342 s
+           fail slew/func/ss_100C_1v60: 2 pins over; worst u_tables.breakpoint_3_read_data[0]$_DFF_P_/SCD 4.056 ns (at most 1.5), wire2262/X 4.011 ns (at most 1.5)
+           fail capacitance/func/ss_100C_1v60: 1 pins over; worst wire2262/X 218.3 fF (at most 81.49)
+   PASS  slack        45 of 45 items passed, 343 s
+   ERROR lvs          5 of 6 items passed, 497 s
+           error run: magic exited with -11: Switching to BOX tool.; see .../signoff/llrf/lvs/extract.log
+   PASS  drc          3 of 3 items passed, 1677 s
+   figures: ... power_mw=106.38 ... setup_slack_ns=0.13488 hold_slack_ns=0.026749 timed_endpoints=32366 ... excepted_endpoints=4466
+   SIGNOFF FAIL llrf (not signed off): 26 passed; failed: lvs, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The electrical miss is one net: ``wire2262``, a buffer that a repair put on the scan link into the capture flop behind breakpoint table 3's ``dout0[0]``, drives 218.3 fF at ss, at every corner and in both modes, against 81.49 fF. The same miss is reported at tt and ff. Its cause was not read before this record: the net's route, and which repair placed the buffer where, are not yet known. The lvs check did not run to a verdict, because Magic stopped with signal 11 during extraction; it was not run again. Setup (+0.135 ns in ``func``) and hold (+0.027 ns at ff) passed, as did drc. The project's own checks had not finished when this record was written, and their results are not part of it.
+
+The floorplan change cured the read-data nets, but the layout that it gave fails one net's slew and load and has no LVS verdict. Main therefore keeps the tenth layout's floorplan, and the read-data nets buffered at global route stay open with the cause named. The next attempt is this floorplan with the scan net's miss repaired at its cause, and the south-edge capture flops held in place through the stage's legalizations.

@@ -187,5 +187,14 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 0
      - 0 (signoff drc passed)
      - 0.555
+   * - eleventh layout at b2b2de8 (SRAM edges with used north pins 0.1 um below a routing cell boundary), make signoff on a clean clone from an empty build folder: read-data nets unrepaired, SIGNOFF FAIL on one scan net's slew and load and an LVS tool stop; not taken (closure.rst, Eleventh layout)
+     - 78dae99, flow b2b2de8
+     - full sign-off, GDS
+     - +0.135
+     - 0
+     - +0.027
+     - 0
+     - 0 (signoff drc passed)
+     - 0.555
 
 ``runs/signoff.csv`` is written by the signoff command (``signoff run signoff/llrf.toml --record``) from the tenth layout's run, and its check ``record`` compares later runs with it.
