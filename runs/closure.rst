@@ -526,6 +526,6 @@ The signoff command on the finished layout:
    figures: ... power_mw=106.38 ... setup_slack_ns=0.13488 hold_slack_ns=0.026749 timed_endpoints=32366 ... excepted_endpoints=4466
    SIGNOFF FAIL llrf (not signed off): 26 passed; failed: lvs, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The electrical miss is one net: ``wire2262``, a buffer that a repair put on the scan link into the capture flop behind breakpoint table 3's ``dout0[0]``, drives 218.3 fF at ss, at every corner and in both modes, against 81.49 fF. The same miss is reported at tt and ff. Its cause was not read before this record: the net's route, and which repair placed the buffer where, are not yet known. The lvs check did not run to a verdict, because Magic stopped with signal 11 during extraction; it was not run again. Setup (+0.135 ns in ``func``) and hold (+0.027 ns at ff) passed, as did drc. The project's own checks had not finished when this record was written, and their results are not part of it.
+The electrical miss is one net: ``wire2262``, a buffer that a repair put on the scan link into the capture flop behind breakpoint table 3's ``dout0[0]``, drives 218.3 fF at ss, at every corner and in both modes, against 81.49 fF. The same miss is reported at tt and ff. Its cause was not read before this record: the net's route, and which repair placed the buffer where, are not yet known. The lvs check did not run to a verdict, because Magic stopped with signal 11 during extraction; it was not run again. Setup (+0.135 ns in ``func``) and hold (+0.027 ns at ff) passed, as did drc. The project's own checks that ran before the run was stopped: the skew report passed at both corners (clk_core insertion 3.041 ns and skew 0.543 ns at ss, 1.149 and 0.232 ns at ff; receive spread at most 0.364 ns in a lane and 0.392 ns across all five at ss; clk_rx insertion 2.639 ns; transmit spread at most 0.015 ns and 0.018 ns to the inverter), and its bad case failed as it must; utilization 47.98% passed, and its bad case failed as it must. The scan chain check failed, on the floorplan check's capture distance: ``FAIL u_tables.u_integrator_ram.u_sram/dout1[21]: load u_phase_loop.table_word\[21\]$_DFF_P_ at 25.4 um, beyond 25 um`` on ``9_scan.odb``. Its bad case reported every broken chain, as it must. The scan shift, the four-state reset simulation, the current density check and the read-data net check as a make target were not run: the run was stopped during the scan shift, once the verdict above was in, to keep the session's time for this record.
 
-The floorplan change cured the read-data nets, but the layout that it gave fails one net's slew and load and has no LVS verdict. Main therefore keeps the tenth layout's floorplan, and the read-data nets buffered at global route stay open with the cause named. The next attempt is this floorplan with the scan net's miss repaired at its cause, and the south-edge capture flops held in place through the stage's legalizations.
+The floorplan change cured the read-data nets, but the layout that it gave fails one net's slew and load, has no LVS verdict, and has one read-data load 0.4 um beyond the capture reach after scan stitching. Main therefore keeps the tenth layout's floorplan, and the read-data nets buffered at global route stay open with the cause named. The next attempt is this floorplan with the scan net's miss repaired at its cause, and the south-edge capture flops held in place through the stage's legalizations.
