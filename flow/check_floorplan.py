@@ -229,6 +229,7 @@ def check(facts, settings, limits):
     # macros
     pitch = float(settings["macro_grid_pitch"])
     offset = float(settings["macro_grid_offset"])
+    north_gap = float(settings["macro_north_pin_gap"])
     seen = set()
     for macro in facts["macros"]:
         name = macro["name"]
@@ -247,14 +248,14 @@ def check(facts, settings, limits):
             failures.append(f"{name}: orientation {macro['orient']}, planned {orient}")
         if box[0] < core[0] - TOLERANCE or box[1] < core[1] - TOLERANCE or box[2] > core[2] + TOLERANCE or box[3] > core[3] + TOLERANCE:
             failures.append(f"{name}: outside the core")
-        # the gate-window SRAM's port-0 edge, under the north channel, lies inside a routing cell
-        edge_offset = float(settings["macro_pin_edge_depth"]) if role == "window_ram" else offset
-        steps = (box[3] - edge_offset) / pitch
-        if abs(steps - round(steps)) * pitch > TOLERANCE:
-            failures.append(f"{name}: top edge {box[3]:.3f} is off the {pitch} um grid at {edge_offset} um")
-
         enabled = {port_of(pin["name"]) for pin in macro["pins"] if pin["name"].startswith("csb") and not pin["tied"]}
         used_edges = {edge_of(pin["box"], box) for pin in macro["pins"] if port_of(pin["name"]) in enabled}
+
+        # a top edge with used pins ends just below a routing cell boundary, any other on the macro grid
+        edge_offset = pitch - north_gap if "north" in used_edges else offset
+        steps = (box[3] - edge_offset) / pitch
+        if abs(steps - round(steps)) * pitch > TOLERANCE:
+            failures.append(f"{name}: top edge {box[3]:.3f} is off the {pitch} um grid at {edge_offset:.1f} um")
         others = [other["box"] for other in facts["macros"] if other is not macro]
         for edge in ("north", "south", "east", "west"):
             gap, to_core = clearance(edge, box, core, others)

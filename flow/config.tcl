@@ -17,7 +17,7 @@ set core_margin 10.0
 set macro_channel 60.0
 set macro_grid_pitch 6.9
 set macro_grid_offset 0.8
-set macro_pin_edge_depth 3.4
+set macro_north_pin_gap 0.1
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
 set macro_halo 5.0

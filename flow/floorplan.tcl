@@ -118,18 +118,30 @@ proc place_macro_at {inst orient x y} {
   $inst setPlacementStatus FIRM
 }
 
-# north row: gate windows with port 1 down to the band, port 0 under the north channel
-# The global router's cells are 6.9 um square from the die origin. With this top edge
-# 0.8 um above a cell boundary, the port-0 pins sat in a 0.8 um sliver whose cell had
-# no vertical capacity, and 48 cells overflowed. The south SRAMs, whose pin edges lie
-# 3.4 um inside a cell, routed clean, so this pin edge is put 3.4 um inside a cell too.
-proc cell_edge_down {y depth} {
-  set start [expr {$y - $::grid_pitch + 1}]
-  set edge [expr {(($start - $depth + $::grid_pitch - 1) / $::grid_pitch) * $::grid_pitch + $depth}]
-  return $edge
+# north-facing read pins
+# The global router's cells are 6.9 um square from the die origin, and it takes a macro's
+# top cell row as blocked upward over the macro's whole width, with one track and one
+# more for each pin in a column. Where the top edge lay 0.8 um into a cell, as it did for
+# port 1 of the south SRAMs and port 0 of breakpoint tables 2 and 3, the rest of that cell
+# was a free routing channel along the halo, and other nets took the few tracks up out of
+# it: on the tenth layout the first global route took three read-data nets 131 to 310 um
+# around for pins 10 to 18 um from their flops (the gate-window SRAM's port 0, 3.4 um into
+# a cell, among them). An SRAM edge with used pins on the north therefore ends
+# macro_north_pin_gap below a cell boundary: the pins' cell is the macro's own top cell,
+# no net runs along it, and the cell above is whole. A copy of the tenth layout's clock
+# stage with the SRAMs moved so took every read-data net to at most 41.4 um of routing
+# cells at the first global route.
+set north_gap [dbu $macro_north_pin_gap]
+proc north_edge_up {y} {
+  return [expr {(($y + $::north_gap + $::grid_pitch - 1) / $::grid_pitch) * $::grid_pitch - $::north_gap}]
 }
+proc north_edge_down {y} {
+  return [expr {(($y + $::north_gap) / $::grid_pitch) * $::grid_pitch - $::north_gap}]
+}
+
+# north row: gate windows with port 1 down to the band, port 0 under the north channel
 set x [expr {$core_x0 + $channel}]
-set top [cell_edge_down [expr {$core_y1 - $channel}] [dbu $macro_pin_edge_depth]]
+set top [north_edge_down [expr {$core_y1 - $channel}]]
 place_macro_at $slot(window) MX $x [expr {$top - $slot_height}]
 
 # north row: breakpoint tables 0 and 1 with port 0 down to the band
@@ -139,13 +151,13 @@ place_macro_at $breakpoint(0) R0 $x [expr {$top - $breakpoint_height}]
 place_macro_at $breakpoint(1) R0 [expr {$core_x1 - $breakpoint_width}] [expr {$top - $breakpoint_height}]
 
 # south row: phase offsets and integrators with port 1 up to the band, port 0 above the south channel
-set top [grid_up [expr {$core_y0 + $channel + $slot_height}]]
+set top [north_edge_up [expr {$core_y0 + $channel + $slot_height}]]
 set x [expr {$core_x0 + $channel}]
 place_macro_at $slot(offset) R0 $x [expr {$top - $slot_height}]
 place_macro_at $slot(integrator) R0 [expr {$x + $slot_width + $channel}] [expr {$top - $slot_height}]
 
 # south row: breakpoint tables 2 and 3 flipped, so that port 0 faces the band
-set top [grid_up [expr {$core_y0 + $breakpoint_height}]]
+set top [north_edge_up [expr {$core_y0 + $breakpoint_height}]]
 set x [expr {$core_x1 - 2 * $breakpoint_width - $channel}]
 place_macro_at $breakpoint(2) MX $x [expr {$top - $breakpoint_height}]
 place_macro_at $breakpoint(3) MX [expr {$core_x1 - $breakpoint_width}] [expr {$top - $breakpoint_height}]
