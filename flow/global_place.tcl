@@ -100,10 +100,15 @@ puts "port registers: [llength [lsort -unique $placed]] cells placed beside thei
 
 # SRAM read capture
 # Each used read-data pin of an SRAM drives one capture flop, or one flop behind a
-# multiplexer, which is placed in the first row beyond the macro's halo in front of the
-# pin and fixed while the rest is placed. Left to the placer, the first load of a pin lay
-# up to 500 um away and took 74.67 fF against the pin's limit of 27.56 fF. Bits alternate
-# between two rows, since the pins of the smaller SRAM stand closer than a flop is wide.
+# multiplexer, which is placed in the first rows beyond the macro's halo in front of the
+# pin. Left to the placer, the first load of a pin lay up to 500 um away and took
+# 74.67 fF against the pin's limit of 27.56 fF. Bits alternate between two rows, since the
+# pins of the smaller SRAM stand closer than a flop is wide.
+#
+# The cells are placed clear of the taps and of each other and stay fixed to the end of
+# the flow. Placed over the taps and released after global placement, as on the eleventh
+# layout, they were pushed up to 25.4 um from their pins by the first legalization and
+# up to 39.6 um by the global-route stage's.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_starts [lsort -integer [dict keys $row_of]]
@@ -127,7 +132,32 @@ proc capture_cells {net} {
   return $cells
 }
 
+# nearest start to x, on the site grid, where width is free in the row
+proc free_start {row_y x width} {
+  global taken core site_width
+  set busy [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]
+  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+  for {set step 0} {$step < 200} {incr step} {
+    foreach left [list [expr {$x + $step * $site_width}] [expr {$x - $step * $site_width}]] {
+      if {$left < [$core xMin] || $left + $width > [$core xMax]} continue
+      set clash 0
+      foreach span $busy {
+        lassign $span start span_width
+        if {$left < $start + $span_width && $start < $left + $width} {
+          set clash 1
+          break
+        }
+      }
+      if {!$clash} {
+        return $left
+      }
+    }
+  }
+  error "no free [um $width] um in the row at [um $row_y] um near [um $x] um"
+}
+
 set captured 0
+set capture_cells {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set box [$macro getBBox]
@@ -149,13 +179,17 @@ foreach macro [$block getInsts] {
       set rows [lmap start $row_starts {expr {$start >= $limit ? $start : [continue]}}]
     }
     set row_y [lindex $rows [expr {$bit % 2}]]
-    set x [expr {$pin_x - [[[lindex $cells end] getMaster] getWidth] / 2}]
+    set width 0
     foreach inst $cells {
-      set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+      incr width [[$inst getMaster] getWidth]
+    }
+    set x [free_start $row_y [expr {$pin_x - [[[lindex $cells 0] getMaster] getWidth] / 2}] $width]
+    dict lappend taken $row_y [list $x $width]
+    foreach inst $cells {
       $inst setOrient [[dict get $row_of $row_y] getOrient]
       $inst setLocation $x $row_y
       $inst setPlacementStatus FIRM
-      lappend placed $inst
+      lappend capture_cells $inst
       set x [expr {$x + [[$inst getMaster] getWidth]}]
     }
     incr captured
