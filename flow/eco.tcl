@@ -16,6 +16,12 @@ set block [ord::get_db_block]
 set eco_setup_margin 0.05
 set eco_hold_margin 0.02
 
+# The placement estimate is made first so that the repair has a source for the nets that
+# it adds or changes. Without one those nets had no wire at all, and on the eleventh
+# layout a clkbuf_1 was put in front of a scan flop 1.1 mm away (0.002 pF as the repair
+# saw it, 0.218 pF routed). The extraction below replaces the estimate on every routed net.
+estimate_parasitics -placement
+
 # Sign-off's extraction of the routed database is read, maximum RC at ss and minimum at ff.
 # On the eighth layout the repair ran on the route stage's own extraction, where the worst
 # clk_core path had +0.182 ns, and sign-off read -0.021 ns on the same path. The
