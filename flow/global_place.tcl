@@ -100,15 +100,14 @@ puts "port registers: [llength [lsort -unique $placed]] cells placed beside thei
 
 # SRAM read capture
 # Each used read-data pin of an SRAM drives one capture flop, or one flop behind a
-# multiplexer, which is placed in the first rows beyond the macro's halo in front of the
-# pin. Left to the placer, the first load of a pin lay up to 500 um away and took
-# 74.67 fF against the pin's limit of 27.56 fF. Bits alternate between two rows, since the
-# pins of the smaller SRAM stand closer than a flop is wide.
-#
-# The cells are placed clear of the taps and of each other and stay fixed to the end of
-# the flow. Placed over the taps and released after global placement, as on the eleventh
-# layout, they were pushed up to 25.4 um from their pins by the first legalization and
-# up to 39.6 um by the global-route stage's.
+# multiplexer, which is placed in front of the pin. Left to the placer, the first load of
+# a pin lay up to 500 um away and took 74.67 fF against the pin's limit of 27.56 fF. The
+# pins of the smaller SRAM stand closer than a flop is wide, so each cell takes the free
+# place nearest its pin (the gate's flop, nearest the gate) in the first four rows beyond
+# the macro's halo, clear of the taps and of the cells placed before it. The cells stay
+# fixed to the end of the flow. Placed over the taps and released after global placement,
+# as on the eleventh layout, they were pushed up to 25.4 um from their pins by the first
+# legalization and up to 39.6 um by the global-route stage's.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_starts [lsort -integer [dict keys $row_of]]
@@ -157,12 +156,11 @@ proc free_start {row_y x width} {
 }
 
 set captured 0
-set capture_cells {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set box [$macro getBBox]
   foreach term [$macro getITerms] {
-    if {![regexp {^dout[01]\[(\d+)\]$} [[$term getMTerm] getName] -> bit]} continue
+    if {![regexp {^dout[01]\[\d+\]$} [[$term getMTerm] getName]]} continue
     set net [$term getNet]
     if {$net eq "NULL"} continue
     set cells [capture_cells $net]
@@ -178,19 +176,27 @@ foreach macro [$block getInsts] {
       set limit [expr {[$box yMax] + [dbu $macro_halo]}]
       set rows [lmap start $row_starts {expr {$start >= $limit ? $start : [continue]}}]
     }
-    set row_y [lindex $rows [expr {$bit % 2}]]
-    set width 0
+    set rows [lrange $rows 0 3]
+    set target_x $pin_x
+    set target_y $pin_y
     foreach inst $cells {
-      incr width [[$inst getMaster] getWidth]
-    }
-    set x [free_start $row_y [expr {$pin_x - [[[lindex $cells 0] getMaster] getWidth] / 2}] $width]
-    dict lappend taken $row_y [list $x $width]
-    foreach inst $cells {
+      set width [[$inst getMaster] getWidth]
+      set best ""
+      foreach row_y $rows {
+        set x [free_start $row_y [expr {$target_x - $width / 2}] $width]
+        set centre_y [expr {$row_y + $row_height / 2}]
+        set cost [expr {abs($x + $width / 2 - $target_x) + abs($centre_y - $target_y)}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $x $row_y]
+        }
+      }
+      lassign $best cost x row_y
+      dict lappend taken $row_y [list $x $width]
       $inst setOrient [[dict get $row_of $row_y] getOrient]
       $inst setLocation $x $row_y
       $inst setPlacementStatus FIRM
-      lappend capture_cells $inst
-      set x [expr {$x + [[$inst getMaster] getWidth]}]
+      set target_x [expr {$x + $width / 2}]
+      set target_y [expr {$row_y + $row_height / 2}]
     }
     incr captured
   }
