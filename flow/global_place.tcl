@@ -105,9 +105,10 @@ puts "port registers: [llength [lsort -unique $placed]] cells placed beside thei
 # pins of the smaller SRAM stand closer than a flop is wide, so each cell takes the free
 # place nearest its pin (the gate's flop, nearest the gate) in the first four rows beyond
 # the macro's halo, clear of the taps and of the cells placed before it. The cells stay
-# fixed to the end of the flow. Placed over the taps and released after global placement,
-# as on the eleventh layout, they were pushed up to 25.4 um from their pins by the first
-# legalization and up to 39.6 um by the global-route stage's.
+# fixed to the end of the flow, and each keeps room for the widest size of its cell,
+# since the repair resizes fixed cells in place. Placed over the taps and released after
+# global placement, as on the eleventh layout, they were pushed up to 25.4 um from their
+# pins by the first legalization and up to 39.6 um by the global-route stage's.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_starts [lsort -integer [dict keys $row_of]]
@@ -129,6 +130,20 @@ proc capture_cells {net} {
     }
   }
   return $cells
+}
+
+# width of the widest cell that the repair could size this one to
+proc widest_size {master} {
+  set base [regsub {_[0-9]+$} [$master getName] ""]
+  set width [$master getWidth]
+  foreach library [[ord::get_db] getLibs] {
+    foreach other [$library getMasters] {
+      if {[regexp "^${base}_\\d+\$" [$other getName]]} {
+        set width [expr {max($width, [$other getWidth])}]
+      }
+    }
+  }
+  return $width
 }
 
 # nearest start to x, on the site grid, where width is free in the row
@@ -180,7 +195,7 @@ foreach macro [$block getInsts] {
     set target_x $pin_x
     set target_y $pin_y
     foreach inst $cells {
-      set width [[$inst getMaster] getWidth]
+      set width [widest_size [$inst getMaster]]
       set best ""
       foreach row_y $rows {
         set x [free_start $row_y [expr {$target_x - $width / 2}] $width]
