@@ -385,7 +385,7 @@ The outline is a rectangle sized so that standard cells, taps and macros of the 
       +-------------------------------------------------------------------+
                    south: clk_core, resets, test and scan (between the macros)
 
-The breakpoint tables of groups 0 and 1 are placed on the north edge and those of groups 2 and 3 on the south edge, in the east half beside the sequencers and the combiner, with port 0 facing the band. The three slot tables are placed in the west half near the beam path, with port 1 facing the band. Where a used port faces a die edge or another macro, a channel of at least 60 um is left. The global router works on cells of 6.9 um from the die origin and counts a macro's top row of cells as blocked upward, so an SRAM edge with used pins on the north ends 0.1 um below a cell boundary: the pins' cell is then the macro's own and the cell in front of them is whole, with no free strip along the halo that other nets would take. Each used read-data pin drives one capture flop, or the one gate in front of such a flop, in the first row beyond the 5 um halo in front of the pin and at most 25 um from it. Receive pins are grouped by lane along the west edge within the band with ``clk_rx`` in the middle, and transmit pins by group along the east edge with ``clk_tx`` in the middle.
+The breakpoint tables of groups 0 and 1 are placed on the north edge and those of groups 2 and 3 on the south edge, in the east half beside the sequencers and the combiner, with port 0 facing the band. The three slot tables are placed in the west half near the beam path, with port 1 facing the band. Where a used port faces a die edge or another macro, a channel of at least 60 um is left. The global router works on cells of 6.9 um from the die origin and counts a macro's top row of cells as blocked upward, so an SRAM edge with used pins on the north ends 0.1 um below a cell boundary: the pins' cell is then the macro's own and the cell in front of them is whole, with no free strip along the halo that other nets would take. Each used read-data pin drives one capture flop, or the one gate in front of such a flop, placed at most 25 um from the pin in the first four rows beyond the 5 um halo, clear of the taps, and fixed from global placement to the end of the flow. Receive pins are grouped by lane along the west edge within the band with ``clk_rx`` in the middle, and transmit pins by group along the east edge with ``clk_tx`` in the middle.
 
 Clock trees
 ===========
