@@ -16,12 +16,6 @@ set block [ord::get_db_block]
 set eco_setup_margin 0.05
 set eco_hold_margin 0.02
 
-# The placement estimate is made first so that the repair has a source for the nets that
-# it adds or changes. Without one those nets had no wire at all, and on the eleventh
-# layout a clkbuf_1 was put in front of a scan flop 1.1 mm away (0.002 pF as the repair
-# saw it, 0.218 pF routed). The extraction below replaces the estimate on every routed net.
-estimate_parasitics -placement
-
 # Sign-off's extraction of the routed database is read, maximum RC at ss and minimum at ff.
 # On the eighth layout the repair ran on the route stage's own extraction, where the worst
 # clk_core path had +0.182 ns, and sign-off read -0.021 ns on the same path. The
@@ -184,6 +178,18 @@ puts "eco: [dict size $violations] antenna violations before the repair, $sram_b
 # fast corner too.
 set tx_ports [get_ports {tx_amp* tx_phase* tx_valid*}]
 set_false_path -to $tx_ports
+
+# The placement estimate is made so that the repair has a source for the nets that it adds
+# or changes, and the extraction is read again over it for every routed net. Without an
+# estimate those nets had no wire at all, and on the eleventh layout a clkbuf_1 was put in
+# front of a scan flop 1.1 mm away (0.002 pF as the repair saw it, 0.218 pF routed). It
+# comes after the edits above, since the repair stops (EST-0104) on nets that changed
+# after an estimate. The nets of the balance buffers taken out are no longer in the block,
+# and the second read would warn of each of them (STA-1650).
+estimate_parasitics -placement
+suppress_message STA 1650
+read_spef -corner ss $route_rc/ss_100C_1v60.spef
+read_spef -corner ff $route_rc/ff_n40C_1v95.spef
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin
