@@ -195,12 +195,41 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin
 unset_path_exceptions -to $tx_ports
 
+# fixed cells that the repair sized up, by row
+# A capture flop is fixed and is sized up in place, into the room kept for it, where
+# another cell may stand. On the twelfth layout a locked SRAM input buffer stayed under
+# such a flop. A cell that overlaps a grown fixed cell is left free to move.
+set grown {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "FIRM" && [dict exists $cells_before $name] &&
+      [dict get $cells_before $name] ne [cell_state $inst]} {
+    set box [$inst getBBox]
+    dict lappend grown [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+proc overlaps_grown {inst} {
+  global grown
+  set box [$inst getBBox]
+  if {![dict exists $grown [$box yMin]]} {
+    return 0
+  }
+  foreach span [dict get $grown [$box yMin]] {
+    lassign $span low high
+    if {[$box xMin] < $high && $low < [$box xMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # cells that the repair left as they were stay where they are
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
-      [dict get $cells_before $name] eq [cell_state $inst]} {
+      [dict get $cells_before $name] eq [cell_state $inst] && ![overlaps_grown $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -210,6 +239,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
 
 # nets to route again: those whose pins changed, or whose cells were added, resized or moved
 set added_cells 0
