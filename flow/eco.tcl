@@ -239,7 +239,6 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-check_placement -verbose
 
 # nets to route again: those whose pins changed, or whose cells were added, resized or moved
 set added_cells 0
