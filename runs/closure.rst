@@ -526,6 +526,60 @@ The signoff command on the finished layout:
    figures: ... power_mw=106.38 ... setup_slack_ns=0.13488 hold_slack_ns=0.026749 timed_endpoints=32366 ... excepted_endpoints=4466
    SIGNOFF FAIL llrf (not signed off): 26 passed; failed: lvs, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The electrical miss is one net: ``wire2262``, a buffer that a repair put on the scan link into the capture flop behind breakpoint table 3's ``dout0[0]``, drives 218.3 fF at ss, at every corner and in both modes, against 81.49 fF. The same miss is reported at tt and ff. Its cause was not read before this record: the net's route, and which repair placed the buffer where, are not yet known. The lvs check did not run to a verdict, because Magic stopped with signal 11 during extraction; it was not run again. Setup (+0.135 ns in ``func``) and hold (+0.027 ns at ff) passed, as did drc. The project's own checks that ran before the run was stopped: the skew report passed at both corners (clk_core insertion 3.041 ns and skew 0.543 ns at ss, 1.149 and 0.232 ns at ff; receive spread at most 0.364 ns in a lane and 0.392 ns across all five at ss; clk_rx insertion 2.639 ns; transmit spread at most 0.015 ns and 0.018 ns to the inverter), and its bad case failed as it must; utilization 47.98% passed, and its bad case failed as it must. The scan chain check failed, on the floorplan check's capture distance: ``FAIL u_tables.u_integrator_ram.u_sram/dout1[21]: load u_phase_loop.table_word\[21\]$_DFF_P_ at 25.4 um, beyond 25 um`` on ``9_scan.odb``. Its bad case reported every broken chain, as it must. The scan shift, the four-state reset simulation, the current density check and the read-data net check as a make target were not run: the run was stopped during the scan shift, once the verdict above was in, to keep the session's time for this record.
+The electrical miss is one net: ``wire2262``, a buffer that a repair put on the scan link into the capture flop behind breakpoint table 3's ``dout0[0]``, drives 218.3 fF at ss, at every corner and in both modes, against 81.49 fF. The same miss is reported at tt and ff. Its cause was not read before this record (it was found later, see Twelfth layout). The lvs check did not run to a verdict, because Magic stopped with signal 11 during extraction. ``signoff run signoff/llrf.toml --only lvs`` on the same GDS, run later in a folder of its own, passed (``PASS  lvs  11 of 11 items passed, 681 s``), so the stop did not repeat and its cause is not known. Setup (+0.135 ns in ``func``) and hold (+0.027 ns at ff) passed, as did drc. The project's own checks that ran before the run was stopped: the skew report passed at both corners (clk_core insertion 3.041 ns and skew 0.543 ns at ss, 1.149 and 0.232 ns at ff; receive spread at most 0.364 ns in a lane and 0.392 ns across all five at ss; clk_rx insertion 2.639 ns; transmit spread at most 0.015 ns and 0.018 ns to the inverter), and its bad case failed as it must; utilization 47.98% passed, and its bad case failed as it must. The scan chain check failed, on the floorplan check's capture distance: ``FAIL u_tables.u_integrator_ram.u_sram/dout1[21]: load u_phase_loop.table_word\[21\]$_DFF_P_ at 25.4 um, beyond 25 um`` on ``9_scan.odb``. Its bad case reported every broken chain, as it must. The scan shift, the four-state reset simulation, the current density check and the read-data net check as a make target were not run: the run was stopped during the scan shift, once the verdict above was in, to keep the session's time for this record.
 
 The floorplan change cured the read-data nets, but the layout that it gave fails one net's slew and load, has no LVS verdict, and has one read-data load 0.4 um beyond the capture reach after scan stitching. Main therefore keeps the tenth layout's floorplan, and the read-data nets buffered at global route stay open with the cause named. The next attempt is this floorplan with the scan net's miss repaired at its cause, and the south-edge capture flops held in place through the stage's legalizations.
+
+Twelfth layout
+==============
+
+RTL 78dae99, flow 9935913: the eleventh layout's floorplan, the SRAM read capture cells placed clear of the taps and fixed to the end of the flow, and the ECO's repair given a placement estimate for the nets that it adds or changes. ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran on a clean clone from an empty build folder. The stages up to the detailed route ran at commit 0f59976, whose inputs to them are those of 9935913. The ECO stopped there (below), and the run went on from the ECO at 9935913 in the same folder.
+
+The repaired scan net
+---------------------
+
+``wire2262`` was added by the ECO: it is in ``13_final.odb`` and not in ``12_route.odb``. It sat on the link from the port buffer of ``scan_in[12]`` at (1206.6, 10.9) um to the head of its chain, the capture flop behind breakpoint table 3's ``dout0[0]`` at (2289.4, 437.9) um. The link is 1.5 mm long on the tenth layout too, driven by a buf_4. The ECO's repair found slew on it in the routed extraction and put a clkbuf_1 370 um from the driver, which then drove the other 1.1 mm. The repair of the ECO, run again on a copy of the eleventh layout's routed database, showed why: every net that it created had no wire.
+
+.. code-block:: text
+
+   new wire2262 sky130_fd_sc_hd__clkbuf_1 at 1632.01 178.985 drives net2261 loads 2
+    Pin capacitance: 0.002-0.002
+    Wire capacitance: 0.000
+
+Only the extraction had been read, so the repair had no source of parasitics for nets that are not in it, and it sized each new buffer for the pins alone (six buffers, 0.003 to 0.064 pF). With ``estimate_parasitics -placement`` before the extraction was read, the same repair chose a buf_16 for ``wire2262`` with 0.158 pF of wire, and sized the other five for 0.016 to 0.154 pF. In the stage, the estimate first stood before the first read of the extraction. That stopped the ECO on the twelfth layout with ``[ERROR EST-0104] inconsistent parasitics state`` at its repair, because the balance buffers in front of the SRAM clock pins are taken out after it. The estimate is now made just before the repair, and the extraction is read again over it. On the twelfth layout's routed database that repair left no slew or load violator (``report_check_types -max_capacitance -max_slew -violators`` empty).
+
+The capture cells
+-----------------
+
+On the eleventh layout the capture cells were placed over the taps and over each other, and released after global placement. The first legalization moved them: the flop behind ``u_integrator_ram`` ``dout1[21]`` went from 11.8 um to 25.4 um from its pin, past the floorplan check's 25 um, and the global-route stage's legalization took the one behind ``dout0[21]`` from 22.8 to 39.6 um. Three changes to the placement stage followed, each judged at detailed placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement of the capture cells
+     - Result
+   * - as before, but fixed to the end of the flow
+     - detailed placement failed with 166 overlaps, against taps and between capture cells
+   * - clear of taps and each other, two rows alternating
+     - global placement stopped: a multiplexer and its flop (13.8 um) do not fit between taps 14 um apart (13.54 um free); placed cell by cell, the farthest first load stood 37.6 um from its pin
+   * - each cell at the free place nearest its pin in the first four rows beyond the halo
+     - farthest first load 14.4 um, then detailed placement failed with 47 overlaps: the repair stage had sized fixed capture flops up in place (sdfxtp_1 to sdfxtp_2) over the taps
+   * - the same, each cell keeping room for the widest size of its cell
+     - farthest first load 20.1 um at global placement, the same at the scan, clock and global-route stages
+
+Global route
+------------
+
+No overflow before or after the repair; clk_core +0.279 ns at ss and +0.035 ns of hold at ff on the stage's estimate (``reports/11_global_route.txt``). ``make read-nets`` on this run's databases:
+
+.. code-block:: text
+
+   read-data nets: 304 at global route, 304 at the clock stage, 0 failing
+   longest read-data net: 69.0 um of guides, u_tables.u_window_ram.u_sram/dout1[5]
+   farthest load: 20.1 um from its pin, u_tables.u_offset_ram.u_sram/dout1[15] (pin to pin, in x plus y)
+   antenna diodes on 0 read-data nets
+
+Against the eleventh layout, the longest read-data net fell from 117.3 to 69.0 um of guides and the farthest load from 42.0 to 20.1 um, and no read-data net took an antenna diode (six on the eleventh). The capture cells were where global placement had put them.
+
+The ECO stopped twice more on this layout before it ran through. At 9935913 it finished, but the finish stage's placement check failed: ``u_tables.integrator_read_data\[1\]$_DFF_P_ (sky130_fd_sc_hd__sdfxtp_4) overlaps sram_input_buffer_179``. The ECO's repair had sized that fixed capture flop up into the room kept for it, where the global-route stage had put an SRAM input buffer, and the ECO locks every cell that the repair left as it was. A cell that overlaps a fixed cell that the repair sized up is now left free to move (commit 46605d0). That commit also checked the placement in the ECO, which failed on a tie cell beside its neighbour (``Padding check failed (1). u_tables.u_offset_ram.u_sram_488``), a check made with the tie cells' padding that the finish stage does not make, so commit f8ee6e0 takes the check out again. The run went on from the ECO at f8ee6e0.
+

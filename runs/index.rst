@@ -196,5 +196,23 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 0
      - 0 (signoff drc passed)
      - 0.555
+   * - twelfth layout, SRAM read capture cells fixed from global placement: make signoff on clean clones with the capture placement of 55861c5 and of e382e50 stopped at global placement (no free place for a multiplexer and flop between taps) and at detailed placement (47 overlaps of capture flops sized up over taps) (closure.rst, Twelfth layout)
+     - 78dae99, flow 55861c5, e382e50
+     - global placement, detailed placement
+     -
+     -
+     -
+     -
+     -
+     -
+   * - twelfth layout at 0f59976, make signoff on a clean clone from an empty build folder: global route with 0 read-data nets changed, then ECO stops (EST-0104 at 0f59976, an overlap at the finish stage at 9935913, a padding check at 46605d0) (closure.rst, Twelfth layout)
+     - 78dae99, flow 0f59976 to 46605d0
+     - ECO
+     - +0.279 (global route estimate)
+     - 0
+     - +0.035 (global route estimate)
+     - 0
+     - 0 (router)
+     -
 
 ``runs/signoff.csv`` is written by the signoff command (``signoff run signoff/llrf.toml --record``) from the tenth layout's run, and its check ``record`` compares later runs with it.
