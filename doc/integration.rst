@@ -461,7 +461,7 @@ No item is open, and the block is signed off by the signoff command on the |layo
      - 0.7 ns
      - skew report
 
-The ECO stage repairs setup with a margin of 0.05 ns on the sign-off's extraction of the routed database, but it times the nets that it changes with wire-load models, because they have no extracted parasitics in that session. The worst setup path of the |layout| starts in the bridge's address copy register, as did the path that failed on the eighth layout. Its margin depends on the detailed route, which moved with the wider met5 straps, so a later route of the same design can give less. The ECO and its limits are described in the run record Closure of the fourth layout, section Ninth layout.
+The ECO stage repairs setup with a margin of 0.05 ns on the sign-off's extraction of the routed database, and times the nets that it adds or changes with a placement estimate, because they have no extracted parasitics in that session (before the twelfth layout they were timed with no wire at all). The worst setup path of the |layout| starts in the bridge's address copy register, as did the path that failed on the eighth layout. Its margin depends on the detailed route, which moved with the wider met5 straps, so a later route of the same design can give less. The ECO and its limits are described in the run record Closure of the fourth layout, section Ninth layout.
 
 Two things are not checked by the sign-off. Scan capture has no constraints of its own and is not timed. Current density in the supply grid is not judged, and the project's own current density check covers it instead (see Static drop).
 

@@ -11,7 +11,7 @@ The tagged commit was later built by one ``make signoff THREADS=8`` on a clean c
 
 Commit 8bdb34d, after the tag, leaves the RTL, constraints and flow as they are. It adds three testbench checks, a bad case for the scan chain check, and corrections to the specification and the interface description where they did not say what the RTL does: the transmit outputs in the first cycle of a core reset, slot-table writes held for more than one cycle, an event pulse in the cycle of a run command, ``COMMON`` updated by bunches, a core reset in the last cycle of a data phase, and what ``rst_rx_n`` clears. ``make signoff`` on a clean checkout of 8bdb34d built the same layout and ended ``SIGNOFF PASS`` with every own check passing (runs/closure.rst, Tenth layout at commit 8bdb34d). The release views stand for it.
 
-Main after commit 8bdb34d adds an own check, ``make read-nets``, which compares every SRAM read-data net at global route with the clock stage and fails where a repair changed its loads. It fails on this release's layout for the three read-data nets buffered at global route, so ``make signoff`` on main ends with that check failing. A trial eleventh layout, with the SRAM edges that carry used north pins moved to 0.1 um below a global-routing cell boundary, routed every read-data net without repair but failed the signoff command (one repaired scan net over its slew and load limits, and no LVS verdict after Magic stopped). It was not taken: the floorplan of this release stands (runs/closure.rst, Eleventh layout).
+Main after commit 8bdb34d adds an own check, ``make read-nets``, which compares every SRAM read-data net at global route with the clock stage and fails where a repair changed its loads. It fails on this release's layout for the three read-data nets buffered at global route. Main now holds the twelfth layout, which is not a release: its SRAM edges with used north pins end 0.1 um below a global-routing cell boundary, its read capture cells are fixed in front of their pins, and its ECO times the nets that it adds with a placement estimate. Its ``make signoff`` ended ``SIGNOFF PASS`` with no read-data net changed at global route, in a run whose ECO and later stages ran at a later commit than its first stages (runs/closure.rst, Twelfth layout). Its hand-off views have not been built.
 
 Changes from release 1.1
 ------------------------
@@ -68,7 +68,7 @@ The RTL, constraints, outline, pins and clock trees are unchanged. The detailed 
 Known weaknesses
 ----------------
 
-The ECO times the nets that it changes with wire-load models, and the route after it moves the slack by tens of picoseconds, so the setup margin depends on the route. SRAM read paths rest on the kit's typical-only SRAM view with a 10% derate, so their slacks are estimates. Scan capture has no constraints of its own and is not timed. The current density check uses the drop analysis at the typical corner against the kit's limits at 90 C, and that analysis feeds each SRAM's current into its ring at one node. The lock check of the signoff command compares nothing in a checkout that stands alone. Three of the 304 SRAM read-data nets are detoured by the global router and get a buffer from the repair at global route, where none should need one (runs/closure.rst, Read-data nets at global route).
+The ECO timed the nets that it changes with no wire at all (in the twelfth layout's flow, with a placement estimate), and the route after it moves the slack by tens of picoseconds, so the setup margin depends on the route. SRAM read paths rest on the kit's typical-only SRAM view with a 10% derate, so their slacks are estimates. Scan capture has no constraints of its own and is not timed. The current density check uses the drop analysis at the typical corner against the kit's limits at 90 C, and that analysis feeds each SRAM's current into its ring at one node. The lock check of the signoff command compares nothing in a checkout that stands alone. Three of the 304 SRAM read-data nets are detoured by the global router and get a buffer from the repair at global route, where none should need one (runs/closure.rst, Read-data nets at global route; fixed in the twelfth layout).
 
 Release 1.1
 ===========

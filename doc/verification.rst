@@ -142,7 +142,7 @@ Project checks
      - ``make read-nets``
      - a copy of the global-route database with a buffer in front of one read-data net's flop (``make read-nets-bad``)
 
-``make signoff`` runs the skew report, utilization, chain check, scan shift, four-state simulation, current density check and read-data net check, each with its bad case, after the signoff command. The skew report then reads the signoff run's extracted parasitics for its corner. The read-data net check fails on the tenth layout, the signed-off one: three read-data nets were buffered by the repair at global route (runs/closure.rst, Read-data nets at global route), and it passed on the eleventh layout's global route, which is not signed off (runs/closure.rst, Eleventh layout). The model self-test and the floorplan check run in ``make ci``.
+``make signoff`` runs the skew report, utilization, chain check, scan shift, four-state simulation, current density check and read-data net check, each with its bad case, after the signoff command. The skew report then reads the signoff run's extracted parasitics for its corner. The read-data net check failed on the tenth layout, where three read-data nets were buffered by the repair at global route (runs/closure.rst, Read-data nets at global route), and passed on the eleventh and twelfth layouts' global routes (runs/closure.rst, Twelfth layout). The model self-test and the floorplan check run in ``make ci``.
 
 The four-state simulation uses the synthesized netlist with the kit's cell models, because Icarus does not read the ``inside`` operator of the bridge RTL.
 

@@ -214,5 +214,14 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 0
      - 0 (router)
      -
+   * - twelfth layout, make signoff on a clean clone from an empty build folder, stages to the route at 0f59976, ECO and later at f8ee6e0: no read-data net changed at global route, SIGNOFF PASS with record (closure.rst, Twelfth layout)
+     - 78dae99, flow f8ee6e0
+     - full sign-off, GDS
+     - +0.160
+     - 0
+     - +0.032
+     - 0
+     - 0 (signoff drc passed)
+     - 0.556
 
-``runs/signoff.csv`` is written by the signoff command (``signoff run signoff/llrf.toml --record``) from the tenth layout's run, and its check ``record`` compares later runs with it.
+``runs/signoff.csv`` is written by the signoff command (``signoff run signoff/llrf.toml --record``) from the twelfth layout's run, and its check ``record`` compares later runs with it.

@@ -2,7 +2,7 @@
 Skew report
 ===========
 
-Written by flow/skew_table.py from the project's skew report (``make skew-report``, flow/skew_report.tcl) on the final database of the tenth layout, make signoff with the stages to taps from the clean build of e99340b, commit 7f5a219, with the sign-off's parasitics, at ss_100C_1v60 and ff_n40C_1v95. Offsets are the centre of the data window at the capture flop's D pin against the clock at the flop.
+Written by flow/skew_table.py from the project's skew report (``make skew-report``, flow/skew_report.tcl) on the final database of the twelfth layout, make signoff on a clean clone with the ECO and later stages at commit f8ee6e0, with the sign-off's parasitics, at ss_100C_1v60 and ff_n40C_1v95. Offsets are the centre of the data window at the capture flop's D pin against the clock at the flop.
 
 Receive lanes (ns)
 ------------------
@@ -19,45 +19,45 @@ Receive lanes (ns)
      - Spread budget
    * - 0
      - 34
-     - -0.095 to 0.093
-     - 0.188
-     - -0.137 to -0.053
-     - 0.085
+     - -0.058 to 0.167
+     - 0.226
+     - -0.109 to -0.049
+     - 0.060
      - 0.5
    * - 1
      - 32
-     - -0.109 to 0.198
-     - 0.308
-     - -0.141 to -0.022
-     - 0.119
+     - -0.065 to 0.190
+     - 0.256
+     - -0.109 to -0.041
+     - 0.068
      - 0.5
    * - 2
      - 32
-     - -0.096 to 0.111
-     - 0.208
-     - -0.136 to -0.053
-     - 0.083
+     - -0.102 to 0.139
+     - 0.240
+     - -0.118 to -0.057
+     - 0.061
      - 0.5
    * - 3
      - 32
-     - -0.059 to 0.190
-     - 0.249
-     - -0.100 to -0.039
-     - 0.061
+     - -0.085 to 0.154
+     - 0.239
+     - -0.116 to -0.051
+     - 0.066
      - 0.5
    * - 4
      - 32
-     - -0.073 to 0.153
-     - 0.226
-     - -0.106 to -0.052
-     - 0.054
+     - -0.164 to 0.101
+     - 0.265
+     - -0.157 to -0.069
+     - 0.089
      - 0.5
    * - all
      - 162
-     - -0.109 to 0.198
-     - 0.308
-     - -0.141 to -0.022
-     - 0.119
+     - -0.164 to 0.190
+     - 0.355
+     - -0.157 to -0.041
+     - 0.116
      - 1.0
 
 Clock insertion (ns)
@@ -71,23 +71,23 @@ Clock insertion (ns)
      - ff
      - Budget
    * - clk_rx at the capture flops
-     - 2.455 to 2.624
-     - 0.914 to 0.996
+     - 2.452 to 2.679
+     - 0.932 to 1.011
      - 3.0
    * - clk_core insertion
-     - 2.969
-     - 1.102
+     - 2.996
+     - 1.128
      - 3.5
    * - clk_core skew
-     - 0.510 (ok)
-     - 0.196 (ok)
+     - 0.605 (ok)
+     - 0.246 (ok)
      - 0.7
    * - clk_core earliest, latest at ss
-     - 2.458, 2.969
-     - 0.906, 1.102
+     - 2.391, 2.996
+     - 0.881, 1.128
      - 
 
-The earliest clk_core pin is ``u_tables.breakpoint_3_read_data[23]$_DFF_P_/CLK`` and the latest ``g_group[3].u_sequencer.g_word[3].word_value[22]$_DFF_P_/CLK`` at ss.
+The earliest clk_core pin is ``u_tables.breakpoint_3_read_data[31]$_DFF_P_/CLK`` and the latest ``g_group[3].u_sequencer.g_word[2].word_value[27]$_DFF_P_/CLK`` at ss.
 
 Transmit lanes (ns)
 -------------------
@@ -103,33 +103,33 @@ Transmit lanes (ns)
      - Spread at ff
      - To inverter at ff
    * - 0
-     - 2.855 to 2.859
+     - 2.909 to 2.913
      - 0.004
-     - 0.014
-     - 1.072 to 1.074
+     - 0.013
+     - 1.096 to 1.098
      - 0.002
      - 0.007
    * - 1
-     - 2.849 to 2.855
-     - 0.006
-     - 0.020
-     - 1.069 to 1.072
-     - 0.003
-     - 0.010
-   * - 2
-     - 2.855 to 2.868
-     - 0.013
-     - 0.013
-     - 1.072 to 1.079
-     - 0.007
-     - 0.007
-   * - 3
-     - 2.851 to 2.861
-     - 0.009
-     - 0.017
-     - 1.071 to 1.075
+     - 2.907 to 2.911
      - 0.004
+     - 0.016
+     - 1.094 to 1.097
+     - 0.002
+     - 0.008
+   * - 2
+     - 2.907 to 2.922
+     - 0.014
+     - 0.015
+     - 1.095 to 1.102
+     - 0.007
+     - 0.008
+   * - 3
+     - 2.907 to 2.912
+     - 0.005
+     - 0.015
+     - 1.095 to 1.097
+     - 0.002
      - 0.008
 
-The clk_tx inverter's input sees the clock at 2.868 ns at ss and 1.079 ns at ff. The budgets are 0.6 ns of spread in a lane and 0.3 ns from each flop to the inverter.
+The clk_tx inverter's input sees the clock at 2.922 ns at ss and 1.102 ns at ff. The budgets are 0.6 ns of spread in a lane and 0.3 ns from each flop to the inverter.
 
