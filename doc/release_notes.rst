@@ -11,7 +11,7 @@ The tagged commit was later built by one ``make signoff THREADS=8`` on a clean c
 
 Commit 8bdb34d, after the tag, leaves the RTL, constraints and flow as they are. It adds three testbench checks, a bad case for the scan chain check, and corrections to the specification and the interface description where they did not say what the RTL does: the transmit outputs in the first cycle of a core reset, slot-table writes held for more than one cycle, an event pulse in the cycle of a run command, ``COMMON`` updated by bunches, a core reset in the last cycle of a data phase, and what ``rst_rx_n`` clears. ``make signoff`` on a clean checkout of 8bdb34d built the same layout and ended ``SIGNOFF PASS`` with every own check passing (runs/closure.rst, Tenth layout at commit 8bdb34d). The release views stand for it.
 
-Main after commit 8bdb34d adds an own check, ``make read-nets``, which compares every SRAM read-data net at global route with the clock stage and fails where a repair changed its loads. It fails on this release's layout for the three read-data nets buffered at global route. Main now holds the twelfth layout, which is not a release: its SRAM edges with used north pins end 0.1 um below a global-routing cell boundary, its read capture cells are fixed in front of their pins, and its ECO times the nets that it adds with a placement estimate. Its ``make signoff`` ended ``SIGNOFF PASS`` with no read-data net changed at global route, in a run whose ECO and later stages ran at a later commit than its first stages (runs/closure.rst, Twelfth layout). Its hand-off views have not been built.
+Main after commit 8bdb34d adds an own check, ``make read-nets``, which compares every SRAM read-data net at global route with the clock stage and fails where a repair changed its loads. It fails on this release's layout for the three read-data nets buffered at global route. Main now holds the twelfth layout, which is not a release: its SRAM edges with used north pins end 0.1 um below a global-routing cell boundary, its read capture cells are fixed in front of their pins, and its ECO times the nets that it adds with a placement estimate. One ``make signoff`` on a clean checkout of commit ce5a8cd, from an empty build folder and without a stop, ended ``SIGNOFF PASS`` with every own check passing and no read-data net changed at global route (runs/closure.rst, Twelfth layout in one run). Its hand-off views are built and loaded (runs/handoff.rst, Twelfth layout views).
 
 Changes from release 1.1
 ------------------------

@@ -414,3 +414,100 @@ The views were built again by ``make handoff handoff-check THREADS=8`` after ``m
      - ``16 chains, 7172 flops, each a scan flop of llrf.v``
 
 Through the ss model, with the block placed in an empty die, the receive interface reads 0.659 ns of setup and 2.412 ns of hold against 0.675 and 2.394 ns for the flat block without derates, and the transmit interface 0.521 and 2.581 ns against 0.518 and 2.585 ns.
+
+Twelfth layout views
+====================
+
+The views of the twelfth layout were built by ``make handoff handoff-check THREADS=4`` in the checkout where ``make signoff`` had judged it (runs/closure.rst, Twelfth layout), with the flow files of commit ce5a8cd. The later run of ce5a8cd in one pass (runs/closure.rst, Twelfth layout in one run) gave the same ``final.odb`` and the same sign-off extraction figures, and a GDS that differs only in its time stamps, so the views stand for it. ``make handoff`` took about 2.5 minutes and ``make handoff-check`` about 2. Each timing model was written in a session of its own, with one corner loaded and no driving cell on the clock ports. Every view loaded, and the check ended ``handoff-check: every view loaded, none warned``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Bytes
+     - Load, as reported
+   * - ``llrf.gds``
+     - 132,177,364
+     - ``top cell llrf, 2845.900 x 1729.040 um as the die, 483 cells, 7 SRAM instances``
+   * - ``llrf.lef``
+     - 106,341
+     - ``358 signal pins on an edge and on the die's tracks, supplies VSS 126, VDD 124 on met5``, obstructions met1 1, met2 141, met3 425, met4 1, met5 125, check_placement clean
+   * - ``llrf_func_*.lib`` (ss, tt, ff)
+     - 325,875, 325,836, 325,843
+     - ``681 arc sets, linked as u_llrf`` at each corner
+   * - ``llrf.v``, ``llrf_pwr.v``
+     - 9,682,430, 52,206,374
+     - ``linked, 75595 instances, 358 ports, 70706 nets``, and ``456167 instances as in the layout``
+   * - ``llrf_*.spef`` (ss, tt, ff)
+     - 84,962,753, 84,141,025, 83,416,685
+     - ``70557 nets in it, no loaded net unannotated`` at each corner
+   * - ``llrf_func.sdc``, ``llrf_shift.sdc``
+     - 9,070, 7,705
+     - read at ss_100C_1v60 and ff_n40C_1v95, 5 clocks each, check_setup clean apart from the four tied SRAM clock pins
+   * - ``llrf_scan_chains.csv``
+     - 835,207
+     - ``16 chains, 7172 flops, each a scan flop of llrf.v``
+
+With the block placed in an empty die, the worst slacks through each model follow the flat block without derates to within 25 ps. At ss_100C_1v60, from ``check/liberty_ss_100C_1v60.log``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Setup, block (ns)
+     - Setup, no derates (ns)
+     - Setup, model (ns)
+     - Hold, block (ns)
+     - Hold, no derates (ns)
+     - Hold, model (ns)
+   * - receive
+     - 0.413
+     - 0.650
+     - 0.634
+     - 2.130
+     - 2.358
+     - 2.377
+   * - transmit
+     - 0.425
+     - 0.514
+     - 0.518
+     - 2.486
+     - 2.589
+     - 2.586
+   * - AHB inputs
+     - 5.565
+     - 5.881
+     - 5.875
+     - 0.349
+     - 0.480
+     - 0.490
+   * - AHB outputs
+     - 8.821
+     - 8.944
+     - 8.931
+     - 0.742
+     - 0.784
+     - 0.798
+   * - events
+     - 6.693
+     - 6.808
+     - 6.792
+     - 0.781
+     - 0.880
+     - 0.894
+   * - scan inputs
+     - 3.132
+     - 3.391
+     - 3.366
+     - 0.390
+     - 0.670
+     - 0.686
+   * - scan outputs
+     - 7.038
+     - 7.162
+     - 7.158
+     - 1.006
+     - 1.062
+     - 1.065
+
+At ff_n40C_1v95 the smallest hold through the model is 0.118 ns on the AHB inputs (0.060 ns for the flat block, 0.110 ns without derates).

@@ -223,5 +223,14 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 0
      - 0 (signoff drc passed)
      - 0.556
+   * - twelfth layout in one run: make signoff on a clean clone of ce5a8cd from an empty build folder, without a stop; the same databases as the run above, SIGNOFF PASS with record, every own check passing (closure.rst, Twelfth layout in one run)
+     - 78dae99, flow ce5a8cd
+     - full sign-off, GDS
+     - +0.160
+     - 0
+     - +0.032
+     - 0
+     - 0 (signoff drc passed)
+     - 0.556
 
 ``runs/signoff.csv`` is written by the signoff command (``signoff run signoff/llrf.toml --record``) from the twelfth layout's run, and its check ``record`` compares later runs with it.
