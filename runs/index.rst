@@ -232,5 +232,14 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 0
      - 0 (signoff drc passed)
      - 0.556
+   * - thirteenth layout, trial: clk_core band registers beyond 75 um of their leaf buffer moved to a nearer leaf; make signoff on a clean clone from an empty build folder, without a stop: clock slew at typical 118.1 ps (twelfth 141.8), SIGNOFF FAIL on one pin's load (81.58 fF against 81.49) after the ECO's full re-route; not on main (closure.rst, Thirteenth layout, a trial of the leaf reach)
+     - 78dae99, flow ce5a8cd with the leaf pass
+     - full sign-off, GDS
+     - +0.110
+     - 0
+     - +0.015
+     - 0
+     - 0 (signoff drc passed)
+     - 0.555
 
 ``runs/signoff.csv`` is written by the signoff command (``signoff run signoff/llrf.toml --record``) from the twelfth layout's run, and its check ``record`` compares later runs with it.
