@@ -2,6 +2,77 @@
 llrf release notes
 ===================
 
+Release 1.3
+===========
+
+Release 1.3 of ``llrf`` is the twelfth layout, tagged ``v1.3``. Its RTL (78dae99) and flow are those of commit ce5a8cd, and the tagged commit adds the run records and these notes. It is signed off. One ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean checkout of ce5a8cd, from an empty build folder, ran every stage without a stop in 2 h 22 min and ended ``SIGNOFF PASS llrf: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`` and ``make signoff: signoff command and own checks completed without failure`` (runs/closure.rst, Twelfth layout in one run). The hand-off views were built from the same layout and loaded (runs/handoff.rst, Twelfth layout views).
+
+Changes from release 1.2
+------------------------
+
+- Each SRAM edge with used north pins ends 0.1 um below a global-routing cell boundary, so the global router no longer detours read-data nets at the macro edges. The SRAMs moved slightly, and the west and east signal pins by up to 3.4 um with them.
+- The SRAM read capture cells take the free place nearest their read-data pins in the first four rows beyond the halo, keep room for the widest size of their cell, and stay fixed to the end of the flow. No read-data net is buffered at global route, as the own check ``make read-nets`` holds.
+- The ECO's repair times the nets that it adds or changes with a placement estimate. Before, they had no wire at all, and on the eleventh layout a clkbuf_1 was sized for 0.002 pF and then drove 0.218 pF.
+
+The RTL, constraints, outline and supply grid are unchanged. Where a met5 strap ends over an SRAM halo, 46 via4 keep a single cut (four on release 1.2). The current density check passes on every segment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Release 1.3
+     - Release 1.2
+   * - setup slack at ss, ``func`` / ``shift`` (ns)
+     - 0
+     - +0.160 / +0.858
+     - +0.165 / +1.285
+   * - hold slack, worst corner (ns)
+     - 0
+     - +0.032 at ff_n40C_1v95
+     - +0.031
+   * - clock slew at typical (ps)
+     - 150
+     - 141.8
+     - 123.6
+   * - clk_core insertion / skew at ss, skew report (ns)
+     - 3.5 / 0.7
+     - 2.996 / 0.605
+     - 2.969 / 0.510
+   * - clk_core insertion / skew at ff, skew report (ns)
+     - 3.5 / 0.7
+     - 1.128 / 0.246
+     - 1.102 / 0.196
+   * - clk_rx insertion at ss / ff (ns)
+     - 3.0
+     - 2.679 / 1.011
+     - 2.624 / 0.996
+   * - receive offset spread, worst lane and all five, ss (ns)
+     - 0.5 and 1.0
+     - 0.265 and 0.355
+     - 0.308 and 0.308
+   * - read-data nets changed at global route
+     - 0
+     - 0
+     - 3
+   * - static IR drop VDD / VSS
+     - 3%
+     - 0.174% / 0.150%
+     - 0.173% / 0.153%
+   * - current density, worst segment to its limit
+     - 1
+     - 0.724
+     - 0.650
+   * - power (mW)
+     -
+     - 106.4
+     - 106.4
+
+Known weaknesses
+----------------
+
+Clock slew at typical is the least margin. Its cause is a clk_core band leaf whose buffer drives one register 269 um away. A trial that bounds the reach of the band leaves gave 118.1 ps, but its layout failed on one pin's load after the ECO's re-route, so this release does not have it (runs/closure.rst, Thirteenth layout, a trial of the leaf reach). The ECO routes every signal net again after its repair, and nothing checks the load limits on that route before sign-off. The ECO locks the tie cells, so a cell that it moves can stand inside a tie cell's padding, which only the sign-off DRC judges. The link from a scan input port to its chain head is up to 1.7 mm long and is buffered only by repair. SRAM read paths rest on the kit's typical-only SRAM view with a 10% derate, so their slacks are estimates. Scan capture has no constraints of its own and is not timed. The current density check uses the drop analysis at the typical corner against the kit's limits at 90 C. The lock check of the signoff command compares nothing in a checkout that stands alone. Design review T3 has no test.
+
 Release 1.2
 ===========
 
@@ -11,7 +82,7 @@ The tagged commit was later built by one ``make signoff THREADS=8`` on a clean c
 
 Commit 8bdb34d, after the tag, leaves the RTL, constraints and flow as they are. It adds three testbench checks, a bad case for the scan chain check, and corrections to the specification and the interface description where they did not say what the RTL does: the transmit outputs in the first cycle of a core reset, slot-table writes held for more than one cycle, an event pulse in the cycle of a run command, ``COMMON`` updated by bunches, a core reset in the last cycle of a data phase, and what ``rst_rx_n`` clears. ``make signoff`` on a clean checkout of 8bdb34d built the same layout and ended ``SIGNOFF PASS`` with every own check passing (runs/closure.rst, Tenth layout at commit 8bdb34d). The release views stand for it.
 
-Main after commit 8bdb34d adds an own check, ``make read-nets``, which compares every SRAM read-data net at global route with the clock stage and fails where a repair changed its loads. It fails on this release's layout for the three read-data nets buffered at global route. Main now holds the twelfth layout, which is not a release: its SRAM edges with used north pins end 0.1 um below a global-routing cell boundary, its read capture cells are fixed in front of their pins, and its ECO times the nets that it adds with a placement estimate. One ``make signoff`` on a clean checkout of commit ce5a8cd, from an empty build folder and without a stop, ended ``SIGNOFF PASS`` with every own check passing and no read-data net changed at global route (runs/closure.rst, Twelfth layout in one run). Its hand-off views are built and loaded (runs/handoff.rst, Twelfth layout views).
+Main after commit 8bdb34d adds an own check, ``make read-nets``, which compares every SRAM read-data net at global route with the clock stage and fails where a repair changed its loads. It fails on this release's layout for the three read-data nets buffered at global route. The twelfth layout, which has no such net, is release 1.3.
 
 Changes from release 1.1
 ------------------------
