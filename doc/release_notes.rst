@@ -82,7 +82,7 @@ The tagged commit was later built by one ``make signoff THREADS=8`` on a clean c
 
 Commit 8bdb34d, after the tag, leaves the RTL, constraints and flow as they are. It adds three testbench checks, a bad case for the scan chain check, and corrections to the specification and the interface description where they did not say what the RTL does: the transmit outputs in the first cycle of a core reset, slot-table writes held for more than one cycle, an event pulse in the cycle of a run command, ``COMMON`` updated by bunches, a core reset in the last cycle of a data phase, and what ``rst_rx_n`` clears. ``make signoff`` on a clean checkout of 8bdb34d built the same layout and ended ``SIGNOFF PASS`` with every own check passing (runs/closure.rst, Tenth layout at commit 8bdb34d). The release views stand for it.
 
-Main after commit 8bdb34d adds an own check, ``make read-nets``, which compares every SRAM read-data net at global route with the clock stage and fails where a repair changed its loads. It fails on this release's layout for the three read-data nets buffered at global route. The twelfth layout, which has no such net, is release 1.3.
+Main after commit 8bdb34d adds an own check, ``make read-nets``, which compares every SRAM read-data net at global route with the clock stage and fails where a repair changed its loads. It fails on this release's layout on four read-data nets, the three buffered at global route and one that took an antenna diode there. The twelfth layout, which has no such net, is release 1.3.
 
 Changes from release 1.1
 ------------------------

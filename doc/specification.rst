@@ -394,7 +394,7 @@ Clock trees
 
 The ``clk_core`` tree is laid out by the clock stage's own script rather than by the tree builder, whose tree had seven levels of clkbuf_16 and an insertion delay of 3.9 ns at ss on the routed block. Its levels follow from the sink count, the leaf load and the distances of the floorplan. At ss a clkbuf_16 takes about 0.34 ns into 0.05 pF, 0.40 ns into 0.1 pF, 0.51 ns into 0.2 pF and 0.61 ns into 0.3 pF, and its output slew stays under 0.35 ns up to 0.2 pF. A register clock pin is about 1.8 fF and a clock wire is estimated at 0.215 fF/um (met3).
 
-A leaf of at most 20 registers within about 95 by 95 um sees about 0.1 pF, which gives 0.18 ns of clock slew at ss and stays under the 150 ps allowed at the typical corner. About 4,600 registers lie in the band between the macro rows, so the band is split by recursive bisection at the median, across the longer side of each part, into 2\ :sup:`8` = 256 leaves of 18 registers. The table gives the levels above them. Every buffer is a clkbuf_16 and sits at the centre of the registers below it, except the input buffer, which sits at the south pin, and the spine drivers, which sit at the centre of the band. The nets of the input buffer, the spine and the taps are routed with wires of twice the width and spacing on met3 and met4.
+A leaf of at most 20 registers within about 95 by 95 um sees about 0.1 pF, which gives 0.18 ns of clock slew at ss and stays under the 150 ps allowed at the typical corner. The median split does not bound a leaf's span, however, and on the twelfth layout one band leaf reaches a register 269 um away, which gives 141.8 ps at the typical corner. About 4,600 registers lie in the band between the macro rows, so the band is split by recursive bisection at the median, across the longer side of each part, into 2\ :sup:`8` = 256 leaves of 18 registers. The table gives the levels above them. Every buffer is a clkbuf_16 and sits at the centre of the registers below it, except the input buffer, which sits at the south pin, and the spine drivers, which sit at the centre of the band. The nets of the input buffer, the spine and the taps are routed with wires of twice the width and spacing on met3 and met4.
 
 .. list-table::
    :header-rows: 1

@@ -46,7 +46,7 @@ def main():
         ["clk_rx at the capture flops", f"{ss[1][1]} to {ss[1][0]}", f"{ff[1][1]} to {ff[1][0]}", "3.0"],
         ["clk_core insertion", ss[4][4], ff[4][4], "3.5"],
         ["clk_core skew", f"{ss[4][6]} ({ss[4][7]})", f"{ff[4][6]} ({ff[4][7]})", "0.7"],
-        ["clk_core earliest, latest at ss", f"{ss[4][0]}, {ss[4][2]}", f"{ff[4][0]}, {ff[4][2]}", ""],
+        ["clk_core earliest, latest", f"{ss[4][0]}, {ss[4][2]}", f"{ff[4][0]}, {ff[4][2]}", ""],
     ]))
     out.append(f"The earliest clk_core pin is ``{ss[4][1]}`` and the latest ``{ss[4][3]}`` at ss.\n")
     out += ["Transmit lanes (ns)", "-------------------", ""]

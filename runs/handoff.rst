@@ -219,7 +219,7 @@ The Liberty models cannot express the following, which the chip constraints must
 Not checked
 ===========
 
-The LEF carries no antenna data, which ``write_abstract_lef`` does not write, so antenna rules at the block's pins are not checked from it. The GDS was only loaded, its DRC and LVS standing on the sign-off of the same file. The loads of the netlists, SDC and SPEF need the SRAM views of ``build/llrf/views`` (typical only, without the 0.04 ns input limit), which are not part of the hand-off. No tool other than OpenROAD, OpenSTA and KLayout read the views. The fourth layout itself stood at a sign-off verdict of FAIL, on the antenna pending row and two SRAM read-data loads, with setup at ss and the clock slew at tt still open. The views of the signed-off tenth layout are in Release 1.2 views below.
+The LEF carries no antenna data, which ``write_abstract_lef`` does not write, so antenna rules at the block's pins are not checked from it. The GDS was only loaded, its DRC and LVS standing on the sign-off of the same file. The loads of the netlists, SDC and SPEF need the SRAM views of ``build/llrf/views`` (typical only, without the 0.04 ns input limit), which are not part of the hand-off. No tool other than OpenROAD, OpenSTA and KLayout read the views. The fourth layout itself stood at a sign-off verdict of FAIL, on the antenna pending row and two SRAM read-data loads, with setup at ss and the clock slew at tt still open. The views of the twelfth layout, release 1.3, are in Twelfth layout views below, and those of the tenth layout, release 1.2, in Release 1.2 views.
 
 Release 1.0 views
 =================

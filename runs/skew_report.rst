@@ -2,7 +2,7 @@
 Skew report
 ===========
 
-Written by flow/skew_table.py from the project's skew report (``make skew-report``, flow/skew_report.tcl) on the final database of the twelfth layout, make signoff on a clean clone with the ECO and later stages at commit f8ee6e0, with the sign-off's parasitics, at ss_100C_1v60 and ff_n40C_1v95. Offsets are the centre of the data window at the capture flop's D pin against the clock at the flop.
+Written by flow/skew_table.py from the project's skew report (``make skew-report``, flow/skew_report.tcl) on the final database of the twelfth layout, make signoff in one run on a clean clone, commit ce5a8cd, with the sign-off's parasitics, at ss_100C_1v60 and ff_n40C_1v95. Offsets are the centre of the data window at the capture flop's D pin against the clock at the flop.
 
 Receive lanes (ns)
 ------------------
@@ -82,7 +82,7 @@ Clock insertion (ns)
      - 0.605 (ok)
      - 0.246 (ok)
      - 0.7
-   * - clk_core earliest, latest at ss
+   * - clk_core earliest, latest
      - 2.391, 2.996
      - 0.881, 1.128
      - 
