@@ -154,11 +154,8 @@ out "a receive window opens with the setup check (late data, early clock) and cl
 out ""
 
 # receive lanes
-# Marker flops are looked for on the beam lane alone, because synthesis removes those of
-# the cavity lanes, whose markers are never used.
 set rx_clock [get_clocks clk_rx]
 set rx_period [get_property $rx_clock period]
-set marker_lanes {0}
 set rx_centres {}
 set rx_latencies {}
 out "receive lanes, data window at D against the clock at the flop (ns), window +-2.4 ns at the pins"
@@ -169,9 +166,7 @@ foreach lane {0 1 2 3 4} {
   for {set bit [expr {16 * $lane}]} {$bit < 16 * $lane + 16} {incr bit} {
     lappend ports [get_ports "rx_iq\[$bit\]"]
   }
-  if {$lane in $marker_lanes} {
-    lappend ports [get_ports "rx_mark\[$lane\]"]
-  }
+  lappend ports [get_ports "rx_mark\[$lane\]"]
   set centres {}
   foreach port $ports {
     set port_name [get_full_name $port]

@@ -171,7 +171,15 @@ module ahb_bridge (
     end
   end
 
-  assign issue = state == ISSUE && ready && !outstanding;
+  // a request that had to wait in ISSUE is not launched at an edge that samples hresetn low,
+  // because the master in reset no longer holds its write data; the launch at H1 stays whole
+  logic waited;
+
+  always_ff @(posedge hclk) begin
+    waited <= state == ISSUE && state_next == ISSUE;
+  end
+
+  assign issue = state == ISSUE && ready && !outstanding && (hresetn || !waited);
   assign ahb_hreadyout = !(state inside {ISSUE, WAIT, CHECK, ERROR_FIRST});
   assign ahb_hresp = state inside {ERROR_FIRST, ERROR_SECOND};
 

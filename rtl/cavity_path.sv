@@ -6,6 +6,7 @@ module cavity_path #(
     input  logic [3:0]       sample_valid,
     input  logic [3:0][15:0] sample_i,
     input  logic [3:0][15:0] sample_q,
+    input  logic [3:0]       sample_mark,
     input  logic [3:0]       sample_restart,
     output logic [3:0][15:0] cavity_phase,
     output logic [3:0][15:0] cavity_amp
@@ -35,6 +36,7 @@ module cavity_path #(
         .sample_valid   (sample_valid[group]),
         .sample_i       (sample_i[group]),
         .sample_q       (sample_q[group]),
+        .sample_mark    (sample_mark[group]),
         .sample_restart (sample_restart[group]),
         .take           (take[group]),
         .held           (held[group]),

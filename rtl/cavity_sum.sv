@@ -6,6 +6,7 @@ module cavity_sum #(
     input  logic        sample_valid,
     input  logic [15:0] sample_i,
     input  logic [15:0] sample_q,
+    input  logic        sample_mark,
     input  logic        sample_restart,
     input  logic        take,
     output logic        held,
@@ -30,7 +31,7 @@ module cavity_sum #(
   end else begin : g_count
     logic [SHIFT-1:0] count;
 
-    assign first = sample_restart || count == '0;
+    assign first = sample_mark || sample_restart || count == '0;
     assign complete = !first && count == '1;
 
     always_ff @(posedge clk or negedge rst_n) begin

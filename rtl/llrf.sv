@@ -84,7 +84,9 @@ module llrf #(
       .rst_out_n (tmg_toggle_rst_n)
   );
 
-  reset_sync u_hclk_core_reset (
+  // asserted on an hclk edge too, because the bridge's response state and read data have no
+  // clear and would otherwise sample ready and the toggles while they are being cleared
+  core_reset_sync u_hclk_core_reset (
       .clk       (hclk),
       .rst_n     (rst_core_n),
       .test_mode (test_mode),
@@ -323,6 +325,7 @@ module llrf #(
       .sample_valid   (sample_valid[4:1]),
       .sample_i       (sample_i[4:1]),
       .sample_q       (sample_q[4:1]),
+      .sample_mark    (sample_mark[4:1]),
       .sample_restart (sample_restart[4:1]),
       .cavity_phase   (cavity_phase),
       .cavity_amp     (cavity_amp)

@@ -82,11 +82,6 @@ reason = "scan chains are stitched after placement; the scan ports stand in the 
 
 [[allow]]
 what = "unread_input"
-names = ["rx_mark[1]", "rx_mark[2]", "rx_mark[3]", "rx_mark[4]"]
-reason = "the revolution marker is used on the beam lane only, and the markers of the cavity lanes 1 to 4 are ignored by specification"
-
-[[allow]]
-what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "a transfer is taken on NONSEQ and SEQ alike, so only htrans[1] tells an active transfer from IDLE and BUSY (interface description, AHB behaviour)"
 
@@ -100,7 +95,7 @@ reason = "Gray-coded receive FIFO pointers, the bridge's request and acknowledge
 scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
-reason = "the core reset is asserted and released through two-flop synchronisers in clk_core and hclk"
+reason = "the core reset is asserted and released on clock edges by two-flop synchronisers without a clear in clk_core and hclk, and is asserted at once and released through a two-flop synchroniser in clk_rx and clk_tmg, where it clears only the FIFO pointers, their synchronisers and the event toggles"
 
 [[crossing]]
 scheme = "reset"
