@@ -46,7 +46,7 @@ The block plan was reviewed before design work from the requirements and the pla
    * - R7
      - ``rst_rx_n`` alone clears the write pointer while the read pointer stays, and the core reads stale words.
      - High
-     - The FIFO pointers are cleared only by the core reset. ``rst_rx_n`` alone clears the capture and marks the next sample as a restart.
+     - The FIFO pointers are cleared only by the core reset. ``rst_rx_n`` alone stops the FIFO writes and marks the next sample as a restart.
      - bench run ``test=resets``, ``rst_rx_n`` and ``rst_core_n`` alone in mid-traffic
    * - R8
      - The second flop of a reset synchronizer is on a scan chain, and shifting a 0 through it clears the domain being shifted.

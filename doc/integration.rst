@@ -365,7 +365,7 @@ Each domain has its own active-low reset. A reset of one side alone never clears
    * - ``rst_rx_n``
      - 100 ns
      - asserted asynchronously, released through a reset synchronizer in ``clk_rx``
-     - the capture flops and the sample pairing of every lane
+     - the FIFO write enable and the restart state of every lane (the capture flops have no reset)
    * - ``hresetn``
      - 2 ``hclk`` cycles
      - sampled at every rising ``hclk`` edge, may fall at any time, must be released synchronously to ``hclk``

@@ -174,7 +174,7 @@ A valid transfer is passed to the core with its address and, for a write, the da
 Transfer timing
 ---------------
 
-The request of a valid transfer is launched at the rising ``hclk`` edge that ends its first data-phase cycle (H1), or later if a request from before ``hresetn`` is still in the core. The core counts from C1, the first ``clk_core`` rising edge that samples the request. It performs the access in core cycle 3, the cycle that starts at the third edge C3, and one cycle later for each cycle in which the access waits for its port. The table gives the core cycle of the access, the core edge at which it is acknowledged, and the data phase in ``hclk`` cycles, from the edge that ends the address phase to the edge that ends the transfer. A data phase of *L* cycles has *L* - 1 wait states. The counts hold over every phase of ``hclk`` against ``clk_core``, also when a synchronizer takes a change one edge late.
+The request of a valid transfer is launched at the rising ``hclk`` edge that ends its first data-phase cycle (H1), or later if a request from before ``hresetn`` is still in the core, at the second ``hclk`` edge after the first one that follows the core edge that acknowledges that request. The core counts from C1, the first ``clk_core`` rising edge that samples the request. It performs the access in core cycle 3, the cycle that starts at the third edge C3, and one cycle later for each cycle in which the access waits for its port. The table gives the core cycle of the access, the core edge at which it is acknowledged, and the data phase in ``hclk`` cycles, from the edge that ends the address phase to the edge that ends the transfer. A data phase of *L* cycles has *L* - 1 wait states. The counts hold over every phase of ``hclk`` against ``clk_core``, also when a synchronizer takes a change one edge late.
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +331,7 @@ Fields not listed read as 0 and ignore writes. RW fields read back as written, e
      - RO
      - 15:0 ``term``, 31:16 ``c``
      - 0
-     - per-bunch term of the last bunch that was not empty, and ``c``
+     - per-bunch term of the last bunch that was not empty, from its cycle 16, and ``c``
    * - 0x028
      - ``LAST_BUNCH``
      - RO
@@ -355,7 +355,7 @@ Fields not listed read as 0 and ignore writes. RW fields read back as written, e
      - RO
      - 6:0 ``index``, 8 ``running``, 9 ``waiting``, 23:16 ``seen``
      - 0
-     - breakpoint of the segment in progress (or the last one), running, waiting for an event, seen flags
+     - ``index`` is the breakpoint of the segment in progress or of the last one started, from the cycle after its start, and it is kept after a run command until the first new segment starts. ``running`` is 1 while the group runs, ``waiting`` is 1 in each cycle in which the group waits for an event, and ``seen`` holds the seen flags.
 
 A register write takes effect from the core cycle after it is performed. ``BEAM_CTRL`` is used only from the next marked sample.
 
@@ -392,7 +392,7 @@ Where requests meet
    * - event pulse before the breakpoint that waits for it has been fetched (R4)
      - Kept in the seen flag of its line from the start of the current segment, and releases the breakpoint when it is reached.
    * - any AHB access while the core is in reset
-     - ERROR response, no effect.
+     - The two-cycle ERROR response at once, with no wait state, and no effect.
    * - AHB read or write in flight when ``rst_core_n`` falls, before the last cycle of its data phase
      - ERROR response, which ends within five ``hclk`` cycles of the fall for every access class. A write may or may not be performed.
    * - ``rst_core_n`` falling in the last cycle of a data phase, in which ``ahb_hreadyout`` is already 1
@@ -400,7 +400,7 @@ Where requests meet
    * - AHB transfer in the first cycle after ``hresetn`` is released
      - Taken and performed as usual.
    * - AHB request already passed to the core when ``hresetn`` falls
-     - Performed, with no response. The next transfer waits for it.
+     - Performed, with no response. The next valid transfer waits for it, and a refused one gets its ERROR at once.
    * - ``hresetn`` falling in the ``hclk`` cycle that ends at H1, the edge that launches a request
      - The request is launched whole at H1 with the write data on ``ahb_hwdata`` at H1, so the master must keep them valid until H1. It is performed with no response. No request is launched after H1 while ``hresetn`` is low. A fall in the setup window of an edge may count for that edge or the next, and the request is then launched whole or not at all. The held address and data and the request toggle are never cleared by ``hresetn``. ``ahb_hreadyout`` is 1 from the first edge that samples ``hresetn`` low.
    * - ``rst_rx_n`` alone in mid-traffic (R7)

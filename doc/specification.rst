@@ -42,7 +42,7 @@ The gate-window table gives slot *b* its first and last sample number (``first``
 
 The gate test of a sample is made in cycle 2, the cycle after the sample is in the sample register. When the count equals ``first`` of the current slot, the window opens and the 24-bit sums of I and Q restart from that sample. Every later sample up to and including the one whose count equals ``last`` is added. At that sample the window closes, the sums are complete, the bunch is passed to the beam CORDIC, and the slot pointer advances. After slot ``last_slot`` has closed, no window opens until the next marked sample. A marked sample abandons a window that is still open, and that bunch is lost. A restart flag on a beam sample that is not marked stops the turn, and the gate waits for the next marked sample.
 
-The offset of a slot is read from the phase-offset table when its window opens, and its integrator from the integrator table when its window closes.
+The offset of a slot is read from the phase-offset table in cycle 2 of the sample that opens its window, and its integrator from the integrator table when its window closes. Port 1 reads row 0 of the gate windows in cycle 2 of a marked sample and row *slot* + 1 (modulo 256) in cycle 2 of the sample that closes a window.
 
 CORDIC engines
 --------------
@@ -128,7 +128,7 @@ and writes integrator' back to slot *b*. The common correction ``c`` is bits 31:
 
 The integrator is read when the window closes, but the value used is the table's content for slot *b* at the start of the bunch's cycle 15, including every write made before it. The loop forwards the write-backs of earlier bunches of the same slot that are still in the pipeline. This matters when a turn is shorter than the pipeline. Two bunches of one slot are at least three cycles apart, because ``first[0]`` is at least 2.
 
-An AHB write to ``integrator[b]`` that is performed in a cycle between the bunch's integrator read (cycle 3) and its write-back (cycle 16), both included, drops that write-back. The written value stands, and the bunch's term and common correction still take effect.
+An AHB write to ``integrator[b]`` that is performed in a cycle between the bunch's integrator read (cycle 3) and its write-back (cycle 16), both included, drops that write-back. The written value stands, and the bunch's term and common correction still take effect. An empty bunch, and a bunch whose write-back is dropped, make no write-back, so port 0 is free in their cycle 16.
 
 Sequencers
 ----------
@@ -176,9 +176,9 @@ The next breakpoint is fetched over port 0 of the group's table in the four cycl
 * A breakpoint that waits for event line *l* waits while line *l* has neither pulsed in this cycle nor been seen.
 * Otherwise the segment starts in this cycle.
 
-Each sequencer keeps one seen flag for each of the eight event lines. A pulse sets the flag of its line. The run command clears all flags, and a pulse in the cycle of that command is dropped. A ``SEQ_CTRL`` write with the run bit at 0 keeps the flags and adds the pulses of its cycle. When a segment starts, the flags are loaded with the pulses of that cycle, except the pulse that released the breakpoint. An event that arrives during a segment, before the breakpoint that waits for it has even been fetched, is therefore kept, and an event that released one breakpoint never releases the next one too.
+Each sequencer keeps one seen flag for each of the eight event lines. A pulse sets the flag of its line. The run command clears all flags, and a pulse in the cycle of that command is dropped. A ``SEQ_CTRL`` write with the run bit at 0 keeps the flags and adds the pulses of its cycle. When a segment starts, the flags are loaded with the pulses of that cycle, except the pulse that released the breakpoint. A breakpoint whose seen flag is already set is released by the flag, so a pulse of its line in the start cycle is kept. An event that arrives during a segment, before the breakpoint that waits for it has even been fetched, is therefore kept, and an event that released one breakpoint never releases the next one too.
 
-Writing ``SEQ_CTRL[g]`` with the run bit set starts the program at its start index, also when the group is already running. The segment in progress is abandoned, the cycle of the write makes no step, and the outputs hold until the first new segment starts. The group runs from the cycle after the write is performed, and the first breakpoint is fetched then. A fetch in progress is abandoned as well. With the write performed in cycle *w*, the words that fetch read in cycles *w* - 1 and *w* would reach the word registers at the end of cycles *w* + 1 and *w* + 2, and the restart discards both loads and the ready they would set, so only the new fetch fills the word registers. Writing the run bit as 0 stops the group in the next cycle. The accumulators keep their values through stops and starts and are cleared only by the core reset.
+Writing ``SEQ_CTRL[g]`` with the run bit set starts the program at its start index, also when the group is already running. The segment in progress is abandoned, the cycle of the write makes no step, and the outputs hold until the first new segment starts. The group runs from the cycle after the write is performed, and the first breakpoint is fetched then. A fetch in progress is abandoned as well. With the write performed in cycle *w*, the words that fetch read in cycles *w* - 1 and *w* would reach the word registers at the end of cycles *w* + 1 and *w* + 2, and the restart discards both loads and the ready they would set, so only the new fetch fills the word registers. Writing the run bit as 0 stops the group in the next cycle, and the cycle of the write makes no step. The accumulators keep their values through stops and starts and are cleared only by the core reset.
 
 Events
 ------
@@ -223,7 +223,7 @@ The latency bound is 21 core cycles from the cycle in which the last gated sampl
    * - 12
      - phase error and empty test
    * - 13 to 14
-     - ``GAIN_P · e``, ``GAIN_I · e`` and ``GAIN_C · e``, two-stage multipliers
+     - ``GAIN_P · e``, ``GAIN_I · e`` and ``GAIN_C · e``, two-stage multipliers, the gains are taken in cycle 13
    * - 15
      - integrator update and term
    * - 16
