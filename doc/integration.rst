@@ -360,7 +360,7 @@ Each domain has its own active-low reset. A reset of one side alone never clears
      - Acts on
    * - ``rst_core_n``
      - 200 ns
-     - asserted and released synchronously in ``clk_core`` through a two-flop synchronizer, and through a reset synchronizer in each of ``clk_rx``, ``hclk`` and ``clk_tmg``, asserted asynchronously and released after two edges of that clock
+     - asserted and released synchronously through a two-flop synchronizer in ``clk_core`` and in ``hclk``, and through a reset synchronizer in each of ``clk_rx`` and ``clk_tmg``, asserted asynchronously and released after two edges of that clock
      - the core, both pointers of every FIFO and their synchronizers, the event toggles, the bridge's request toggle, acknowledge synchronizer and ``bus_request`` register
    * - ``rst_rx_n``
      - 100 ns
@@ -375,7 +375,7 @@ Each domain has its own active-low reset. A reset of one side alone never clears
      - asserted asynchronously, released through a reset synchronizer in ``clk_tmg``
      - the sampling of the event lines
 
-The length of ``rst_core_n`` covers the release in the slowest receive clock (50 ns), the end of an AHB transfer in flight, and sixteen core cycles (192 ns), so the clocks must run while it is low. While the core is in reset every AHB access ends with an ERROR response and has no effect. A transfer whose address phase falls at one of the first six rising ``hclk`` edges after ``rst_core_n`` rises can still get ERROR, and every later transfer is performed. No reset clears the SRAM tables, whose contents after power-up are undefined.
+The length of ``rst_core_n`` covers the release in the slowest receive clock (50 ns), the end of an AHB transfer in flight, and sixteen core cycles (192 ns), so the clocks must run while it is low, ``hclk`` among them, because the bridge's copy of the core reset is asserted on an ``hclk`` edge. While the core is in reset every AHB access ends with an ERROR response and has no effect. A transfer whose address phase falls at one of the first six rising ``hclk`` edges after ``rst_core_n`` rises can still get ERROR, and every later transfer is performed. No reset clears the SRAM tables, whose contents after power-up are undefined.
 
 Test and scan
 =============

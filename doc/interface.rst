@@ -51,7 +51,7 @@ Ports
      - 5
      - ``clk_rx``, both edges
      - west
-     - revolution marker of lane *L*, only lane 0's is used
+     - revolution marker of lane *L*. On lane 0 it starts the turn, and on a cavity lane it restarts the sum
    * - ``clk_tx``
      - out
      - 1
@@ -393,10 +393,8 @@ Where requests meet
      - Kept in the seen flag of its line from the start of the current segment, and releases the breakpoint when it is reached.
    * - any AHB access while the core is in reset
      - The two-cycle ERROR response at once, with no wait state, and no effect.
-   * - AHB read or write in flight when ``rst_core_n`` falls, before the last cycle of its data phase
-     - ERROR response, which ends within five ``hclk`` cycles of the fall for every access class. A write may or may not be performed.
-   * - ``rst_core_n`` falling in the last cycle of a data phase, in which ``ahb_hreadyout`` is already 1
-     - The OKAY response stands, and a read returns its data.
+   * - AHB read or write in flight when ``rst_core_n`` falls
+     - A transfer whose data phase ends at one of the first three rising ``hclk`` edges after the fall, or the first four when the fall lies in the setup window of the first, ends OKAY, with its access performed and a read returning its data. Every other gets the two-cycle ERROR response, which ends within seven ``hclk`` cycles of the fall for every access class, and a write may or may not be performed.
    * - AHB transfer in the first cycle after ``hresetn`` is released
      - Taken and performed as usual.
    * - AHB request already passed to the core when ``hresetn`` falls
