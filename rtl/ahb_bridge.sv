@@ -138,7 +138,7 @@ module ahb_bridge (
       ISSUE: begin
         if (!ready) begin
           state_next = ERROR_FIRST;
-        end else if (!outstanding) begin
+        end else if (issue) begin
           state_next = WAIT;
         end else begin
           state_next = ISSUE;
@@ -171,15 +171,24 @@ module ahb_bridge (
     end
   end
 
-  // a request that had to wait in ISSUE is not launched at an edge that samples hresetn low,
-  // because the master in reset no longer holds its write data; the launch at H1 stays whole
+  // A request that had to wait in ISSUE takes its address and data at the edge that finds the
+  // core free, and is launched at the next edge only if that first edge sampled hresetn high.
+  // A master in reset no longer holds its write data, and deciding in one flop keeps the launch
+  // whole when hresetn falls inside a setup window.
   logic waited;
+  logic direct_issue;
+  logic waited_ready;
+  logic waited_launch;
+
+  assign direct_issue = state == ISSUE && !waited && ready && !outstanding;
+  assign waited_ready = state == ISSUE && waited && ready && !outstanding && !waited_launch;
 
   always_ff @(posedge hclk) begin
     waited <= state == ISSUE && state_next == ISSUE;
+    waited_launch <= waited_ready && hresetn;
   end
 
-  assign issue = state == ISSUE && ready && !outstanding && (hresetn || !waited);
+  assign issue = direct_issue || (waited_launch && ready);
   assign ahb_hreadyout = !(state inside {ISSUE, WAIT, CHECK, ERROR_FIRST});
   assign ahb_hresp = state inside {ERROR_FIRST, ERROR_SECOND};
 
@@ -195,9 +204,6 @@ module ahb_bridge (
   end
 
   // request
-  // write data are taken at issue, which is the first data cycle unless a request
-  // from before hresetn is still in the core, and in that case the master holds
-  // hwdata through the wait states
   always_ff @(posedge hclk or negedge hclk_core_rst_n) begin
     if (!hclk_core_rst_n) begin
       request_toggle <= 1'b0;
@@ -207,7 +213,7 @@ module ahb_bridge (
   end
 
   always_ff @(posedge hclk) begin
-    if (issue) begin
+    if (direct_issue || waited_ready) begin
       held_addr <= capture_addr;
       held_write <= capture_write;
       held_wdata <= ahb_hwdata;
