@@ -92,6 +92,24 @@ foreach inst [$block getInsts] {
   }
 }
 
+# clk_core sinks
+# Taken off the net before the other trees are built, because the tree builder's clock net
+# repair otherwise takes clk_core_buffered for one long wire and buffers it (35 buffers,
+# 4,866 loads moved behind them, which left the band empty).
+set core_sinks {}
+set gates {}
+foreach term [$core_net getITerms] {
+  if {[$term isOutputSignal]} continue
+  set inst [$term getInst]
+  if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  } else {
+    lassign [$term getAvgXY] found x y
+    lappend core_sinks [list $x $y $term]
+  }
+  $term disconnect
+}
+
 # trees of the other clocks
 # Given its roots, the tree builder builds below a clock gate only where the gate's output
 # is listed too. Left out, the receive FIFO entry gates each drove their 33 registers
@@ -119,19 +137,6 @@ clock_tree_synthesis -clk_nets [join $other_nets " "] \
 # in the specification (Clock trees). Buffers sit at the centre of the sinks that they
 # drive, except the two spine drivers, which sit at the centre of the band and drive
 # its halves.
-set core_sinks {}
-set gates {}
-foreach term [$core_net getITerms] {
-  if {[$term isOutputSignal]} continue
-  set inst [$term getInst]
-  if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
-    lappend gates $inst
-  } else {
-    lassign [$term getAvgXY] found x y
-    lappend core_sinks [list $x $y $term]
-  }
-  $term disconnect
-}
 
 proc centre_of {items} {
   set x 0
