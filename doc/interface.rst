@@ -51,7 +51,7 @@ Ports
      - 5
      - ``clk_rx``, both edges
      - west
-     - revolution marker of lane *L*. On lane 0 it starts the turn, and on a cavity lane it restarts the sum
+     - revolution marker of lane *L*. On lane 0 it starts the turn, and on a cavity lane it restarts the sum (not used with four engines)
    * - ``clk_tx``
      - out
      - 1
@@ -174,7 +174,7 @@ A valid transfer is passed to the core with its address and, for a write, the da
 Transfer timing
 ---------------
 
-The request of a valid transfer is launched at the rising ``hclk`` edge that ends its first data-phase cycle (H1), or later if a request from before ``hresetn`` is still in the core, at the second ``hclk`` edge after the first one that follows the core edge that acknowledges that request. The core counts from C1, the first ``clk_core`` rising edge that samples the request. It performs the access in core cycle 3, the cycle that starts at the third edge C3, and one cycle later for each cycle in which the access waits for its port. The table gives the core cycle of the access, the core edge at which it is acknowledged, and the data phase in ``hclk`` cycles, from the edge that ends the address phase to the edge that ends the transfer. A data phase of *L* cycles has *L* - 1 wait states. The counts hold over every phase of ``hclk`` against ``clk_core``, also when a synchronizer takes a change one edge late.
+The request of a valid transfer is launched at the rising ``hclk`` edge that ends its first data-phase cycle (H1), or later if a request from before ``hresetn`` is still in the core. Such a waiting request takes its address and write data at the second ``hclk`` edge after the first one that follows the core edge that acknowledges the earlier request, and is launched at the next edge. The core counts from C1, the first ``clk_core`` rising edge that samples the request. It performs the access in core cycle 3, the cycle that starts at the third edge C3, and one cycle later for each cycle in which the access waits for its port. The table gives the core cycle of the access, the core edge at which it is acknowledged, and the data phase in ``hclk`` cycles, from the edge that ends the address phase to the edge that ends the transfer. A data phase of *L* cycles has *L* - 1 wait states. The counts hold over every phase of ``hclk`` against ``clk_core``, also when a synchronizer takes a change one edge late.
 
 .. list-table::
    :header-rows: 1
@@ -392,15 +392,15 @@ Where requests meet
    * - event pulse before the breakpoint that waits for it has been fetched (R4)
      - Kept in the seen flag of its line from the start of the current segment, and releases the breakpoint when it is reached.
    * - any AHB access while the core is in reset
-     - The two-cycle ERROR response at once, with no wait state, and no effect.
+     - The two-cycle ERROR response at once, with no wait state, and no effect. An access whose address phase ends at one of the first two rising ``hclk`` edges after ``rst_core_n`` falls, or three when the fall lies in the setup window of the first, is taken before the bridge sees the reset. It ends with the ERROR response after wait states, within the bound of the next row, and has no effect.
    * - AHB read or write in flight when ``rst_core_n`` falls
-     - A transfer whose data phase ends at one of the first three rising ``hclk`` edges after the fall, or the first four when the fall lies in the setup window of the first, ends OKAY, with its access performed and a read returning its data. Every other gets the two-cycle ERROR response, which ends within seven ``hclk`` cycles of the fall for every access class, and a write may or may not be performed.
+     - A transfer whose data phase ends at one of the first three rising ``hclk`` edges after the fall ends OKAY, with its access performed and a read returning its data. When the fall lies in the setup window of the first edge, one that ends at the fourth edge can end OKAY too. Every other transfer gets the two-cycle ERROR response, which ends by the sixth rising ``hclk`` edge after the fall, or the seventh when the fall lies in the setup window of the first, so within seven ``hclk`` cycles for every access class. A write may or may not be performed.
    * - AHB transfer in the first cycle after ``hresetn`` is released
      - Taken and performed as usual.
    * - AHB request already passed to the core when ``hresetn`` falls
      - Performed, with no response. The next valid transfer waits for it, and a refused one gets its ERROR at once.
    * - ``hresetn`` falling in the ``hclk`` cycle that ends at H1, the edge that launches a request
-     - The request is launched whole at H1 with the write data on ``ahb_hwdata`` at H1, so the master must keep them valid until H1. It is performed with no response. No request is launched after H1 while ``hresetn`` is low. A fall in the setup window of an edge may count for that edge or the next, and the request is then launched whole or not at all. The held address and data and the request toggle are never cleared by ``hresetn``. ``ahb_hreadyout`` is 1 from the first edge that samples ``hresetn`` low.
+     - The request is launched whole at H1 with the write data on ``ahb_hwdata`` at H1, so the master must keep them valid until H1. It is performed with no response. A request that waits behind one from before ``hresetn`` is dropped if the edge at which it takes its address and data samples ``hresetn`` low, and a fall in the cycle after that edge launches it whole at the next edge with no response, as at H1. No other request is launched while ``hresetn`` is low. A fall in the setup window of an edge may count for that edge or the next, and the request is then launched whole or not at all. The held address and data and the request toggle are never cleared by ``hresetn``. ``ahb_hreadyout`` is 1 from the first edge that samples ``hresetn`` low.
    * - ``rst_rx_n`` alone in mid-traffic (R7)
      - Samples in the FIFOs are read out. The next sample carries the restart flag. The beam gate waits for the next marked sample, and the cavity sums restart.
    * - ``rst_core_n`` alone in mid-traffic (R7)

@@ -101,7 +101,7 @@ The phase is ((z + 8) >> 4) mod 65536, where 65536 is a full turn. The magnitude
 Cavity averaging and engines
 ----------------------------
 
-``CAV_ENGINES`` (*E*) is the sizing parameter of ``llrf`` and takes 1, 2 or 4. Each cavity lane sums *N* = 4 / *E* consecutive samples, I and Q separately, and the sum is sign-extended to 24 bits. The count restarts on a marked sample, on a sample with the restart flag and after a core reset. The sample that restarts the count is the first of a new sum, and the unfinished sum before it is dropped, so the sums of every cavity lane are aligned with the revolution.
+``CAV_ENGINES`` (*E*) is the sizing parameter of ``llrf`` and takes 1, 2 or 4. Each cavity lane sums *N* = 4 / *E* consecutive samples, I and Q separately, and the sum is sign-extended to 24 bits. The count restarts on a marked sample, on a sample with the restart flag and after a core reset. The sample that restarts the count is the first of a new sum, and the unfinished sum before it is dropped, so the sums of every cavity lane are aligned with the revolution. With four engines a sum is one sample and the cavity markers have no use, so synthesis removes their capture flops and the 85 capture points hold only with one or two engines.
 
 Engine *e* serves groups *eN* to *eN* + *N* - 1. Each group holds one completed sum until its engine takes it. An engine takes at most one sum per cycle, and when several are waiting it takes them in round-robin order, starting after the group it took last. After reset the order starts at the engine's first group. A group produces a sum at most every *N* cycles, so a held sum is never overwritten. A sum completed by the sample of cycle 1 is held from cycle 3 and can be taken in cycle 3.
 
@@ -352,13 +352,13 @@ Each domain has its own active-low reset. The rule for every crossing is that a 
 
 ``rst_core_n`` is sampled by a two-flop synchronizer in ``clk_core`` that asserts and releases the core reset synchronously. The core reset acts from the second ``clk_core`` rising edge after ``rst_core_n`` falls to the second edge after it rises. The core logic therefore never sees a reset edge inside its setup window, and the transmit output flops, which are cleared synchronously, change only just after a ``clk_core`` edge. The bridge's copy of the core reset in ``hclk`` comes from a synchronizer of the same kind, asserted and released at the second rising ``hclk`` edge after ``rst_core_n`` changes, so ``hclk`` must run while ``rst_core_n`` is low. That copy clears ``ready``, the acknowledge synchronizer and the request toggle. The response state and the read data have no clear and decide from those three, so the copy must never change inside their setup window. ``rst_core_n`` also enters a reset synchronizer in ``clk_rx`` and in ``clk_tmg``, asserted asynchronously and released after two edges of that clock. There it clears the FIFO write pointers with the read-pointer synchronizers, and the event toggles. In ``clk_rx`` the FIFO entries, their clock-gate enables and the restart state have no clear and see the pointers cleared, so at the edge of the fall they can take old or new values. Every entry is written again before the read side can reach it, and the restart flag has no use after a core reset (below), so neither outcome is seen. In ``clk_tmg`` no flop without a clear reads the toggles.
 
-A transfer in flight when ``rst_core_n`` falls ends as follows. The copy is asserted after the second ``hclk`` edge that samples the fall, and a transfer whose acknowledge has already reached the response state by then ends as usual, with OKAY. This holds for a data phase that ends at one of the first three rising ``hclk`` edges after the fall, or the first four when the fall lies in the setup window of the first. Any other transfer waits at most one more edge for the cleared toggles to look like an acknowledge, one edge for the readiness check and two for the ERROR response, so it ends at the sixth edge after the fall, or the seventh, within seven ``hclk`` cycles (140 ns) whatever its access class. The minimum length is the longest of three times, rounded up: two cycles of the slowest receive clock for the release (50 ns), the end of an AHB transfer in flight (140 ns), and sixteen core cycles (192 ns). The longest transfer, a breakpoint read behind a fetch of 12 ``hclk`` cycles, therefore does not set the length.
+A transfer in flight when ``rst_core_n`` falls ends as follows. The copy is asserted after the second ``hclk`` edge that samples the fall, and a transfer whose acknowledge has already reached the response state by then ends as usual, with OKAY. This holds for a data phase that ends at one of the first three rising ``hclk`` edges after the fall, and can hold for one that ends at the fourth when the fall lies in the setup window of the first. Any other transfer waits at most one more edge for the cleared toggles to look like an acknowledge, one edge for the readiness check and two for the ERROR response, so it ends by the sixth edge after the fall, or the seventh, within seven ``hclk`` cycles (140 ns) whatever its access class. An access whose address phase ends at one of the first two edges (three with a late synchronizer) is still taken, and it gets its ERROR within the same bound. The minimum length is the longest of three times, rounded up: two cycles of the slowest receive clock for the release (50 ns), the end of an AHB transfer in flight (140 ns), and sixteen core cycles (192 ns). The longest transfer, a breakpoint read behind a fetch of 12 ``hclk`` cycles, therefore does not set the length.
 
 The transmit output flops are cleared at the first edge at which the core reset is active, the third rising ``clk_core`` edge after ``rst_core_n`` falls, so in the first cycle of the reset they still show the values loaded at the second edge. From then on ``tx_valid`` and the other transmit outputs are 0 until the reset ends. While the core is in reset, event pulses are dropped, samples are not taken, and an AHB access completes with an ERROR response and no effect. The bridge learns of the release through two synchronizers, so a transfer whose address phase is at one of the first six rising ``hclk`` edges after ``rst_core_n`` rises can still get ERROR. Every later transfer is performed. Registers return to their reset values. The tables keep their contents. ``rst_core_n`` does not act on the capture flops. After it rises alone, the first sample is written at the third rising ``clk_rx`` edge and carries no restart flag, because the core reset itself restarts the beam gate and the cavity sums.
 
 ``rst_rx_n`` alone stops the FIFO writes and clears the restart state of every lane through a reset synchronizer in ``clk_rx``. The capture flops have no reset. After it rises, the first sample is captured at the third rising ``clk_rx`` edge, or at the fourth when the release falls in the setup window of the first. The first rising ``clk_rx`` edge after ``rst_rx_n`` or ``rst_core_n`` falls can still write the sample captured before it, and nothing later is written while the reset is low. The FIFO pointers are kept, so the words already written are read out as usual. The first sample after the release carries the restart flag, so the beam gate waits for the next marked sample and the cavity sums start afresh.
 
-``hresetn`` may fall at any time and must be released synchronously to ``hclk``, as AHB-Lite requires. The bridge samples it at every rising ``hclk`` edge like the other AHB inputs and clears its response state and read data there. Nothing in the bridge has an asynchronous ``hresetn`` clear, and the held registers, the address capture and the request toggle are never cleared by ``hresetn``. Every request launch is therefore decided from registered state, so a transfer reaches the core whole or not at all (the outcomes are in the interface description, Where requests meet). A transfer in the first cycle after the release is taken and performed. A request that was already passed to the core is still performed, and the bridge issues no new request until it is acknowledged. A request that had to wait for that acknowledge is never launched at an edge that samples ``hresetn`` low, because a master in reset no longer holds the write data, and it is dropped with the response state. Only the launch at H1 itself does not look at ``hresetn``.
+``hresetn`` may fall at any time and must be released synchronously to ``hclk``, as AHB-Lite requires. The bridge samples it at every rising ``hclk`` edge like the other AHB inputs and clears its response state and read data there. Nothing in the bridge has an asynchronous ``hresetn`` clear, and the held registers, the address capture and the request toggle are never cleared by ``hresetn``. Every request launch is therefore decided from registered state, so a transfer reaches the core whole or not at all (the outcomes are in the interface description, Where requests meet). A transfer in the first cycle after the release is taken and performed. A request that was already passed to the core is still performed, and the bridge issues no new request until it is acknowledged. A request that had to wait for that acknowledge takes its address and write data at the edge that finds the core free, and one flop decides there whether it is launched at the next edge. It is dropped with the response state when that edge samples ``hresetn`` low, because a master in reset no longer holds its write data.
 
 The core copies of the request have no reset, because they load before each request and are used only while it is performed.
 
