@@ -356,7 +356,7 @@ A transfer in flight when ``rst_core_n`` falls ends as follows. The copy is asse
 
 The transmit output flops are cleared at the first edge at which the core reset is active, the third rising ``clk_core`` edge after ``rst_core_n`` falls, so in the first cycle of the reset they still show the values loaded at the second edge. From then on ``tx_valid`` and the other transmit outputs are 0 until the reset ends. While the core is in reset, event pulses are dropped, samples are not taken, and an AHB access completes with an ERROR response and no effect. The bridge learns of the release through two synchronizers, so a transfer whose address phase is at one of the first six rising ``hclk`` edges after ``rst_core_n`` rises can still get ERROR. Every later transfer is performed. Registers return to their reset values. The tables keep their contents. ``rst_core_n`` does not act on the capture flops. After it rises alone, the first sample is written at the third rising ``clk_rx`` edge and carries no restart flag, because the core reset itself restarts the beam gate and the cavity sums.
 
-``rst_rx_n`` alone stops the FIFO writes and clears the restart state of every lane through a reset synchronizer in ``clk_rx``. The capture flops have no reset. After it rises, the first sample is captured at the third rising ``clk_rx`` edge, or at the fourth when the release falls in the setup window of the first. The first rising ``clk_rx`` edge after ``rst_rx_n`` or ``rst_core_n`` falls can still write the sample captured before it, and nothing later is written while the reset is low. The FIFO pointers are kept, so the words already written are read out as usual. The first sample after the release carries the restart flag, so the beam gate waits for the next marked sample and the cavity sums start afresh.
+``rst_rx_n`` alone stops the FIFO writes and clears the restart state of every lane through a reset synchronizer in ``clk_rx``. The capture flops have no reset. After it rises, the first sample is captured at the third rising ``clk_rx`` edge, or at the fourth when the release falls in the setup window of the first. The first rising ``clk_rx`` edge after ``rst_rx_n`` or ``rst_core_n`` falls can still write the sample captured before it, and no later sample enters the FIFO while the reset is low. With ``rst_core_n`` low the write pointer stays at 0 and entry 0 is written again at every edge. In the two core cycles before the core reset acts, the core can still read that entry, and whatever it starts is cleared by the core reset before it reaches a table or a pin. The FIFO pointers are kept, so the words already written are read out as usual. The first sample after the release carries the restart flag, so the beam gate waits for the next marked sample and the cavity sums start afresh.
 
 ``hresetn`` may fall at any time and must be released synchronously to ``hclk``, as AHB-Lite requires. The bridge samples it at every rising ``hclk`` edge like the other AHB inputs and clears its response state and read data there. Nothing in the bridge has an asynchronous ``hresetn`` clear, and the held registers, the address capture and the request toggle are never cleared by ``hresetn``. Every request launch is therefore decided from registered state, so a transfer reaches the core whole or not at all (the outcomes are in the interface description, Where requests meet). A transfer in the first cycle after the release is taken and performed. A request that was already passed to the core is still performed, and the bridge issues no new request until it is acknowledged. A request that had to wait for that acknowledge takes its address and write data at the edge that finds the core free, and one flop decides there whether it is launched at the next edge. It is dropped with the response state when that edge samples ``hresetn`` low, because a master in reset no longer holds its write data.
 
