@@ -24,7 +24,7 @@ coverage:
 early: $(BUILD)/llrf/6_global_place.odb
 	signoff run signoff/llrf.toml --early $(BUILD)/llrf/6_global_place.odb --out $(BUILD)/signoff/early
 
-ci: model-test mutants ci-flow early bridge-race bridge-race-bad
+ci: model-test mutants ci-flow early bridge-race bridge-race-bad bridge-race-bad-hresetn
 
 # Full sign-off: the layout from a clean checkout to GDS, every check of the signoff
 # command in both modes at the slow and fast corners, then the project's own scripts on
@@ -34,7 +34,7 @@ ci: model-test mutants ci-flow early bridge-race bridge-race-bad
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := skew-report skew-report-bad utilization utilization-bad check-scan check-scan-bad scan-shift scan-shift-bad \
   reset-xcheck reset-xcheck-bad current-density current-density-bad read-nets read-nets-bad \
-  bridge-race bridge-race-bad
+  bridge-race bridge-race-bad bridge-race-bad-hresetn
 
 signoff: final routed-image
 	@status=0; \
@@ -45,16 +45,17 @@ signoff: final routed-image
 
 own-checks: $(OWN_CHECKS)
 
-# the bridge against a fall of rst_core_n in every cycle of a transfer, and against
-# a build whose hclk copy of the core reset clears asynchronously, which must fail
-.PHONY: bridge-race bridge-race-bad
+# the bridge against a fall of rst_core_n in every cycle of a transfer and of hresetn around
+# every launch, and against two bad builds that must fail: the hclk copy of the core reset
+# clearing asynchronously, and hresetn in the bridge's issue term
+.PHONY: bridge-race bridge-race-bad bridge-race-bad-hresetn
 
 bridge-race:
 	python3 tests/bridge_race/run.py --work $(BUILD)/bridge_race
 
 bridge-race-bad:
 	@mkdir -p $(BUILD)/bridge_race_bad
-	@if python3 tests/bridge_race/run.py --work $(BUILD)/bridge_race_bad --hclk-reset-async \
+	@if python3 tests/bridge_race/run.py --work $(BUILD)/bridge_race_bad --hclk-reset-async --cases core rx \
 	    > $(BUILD)/bridge_race_bad/run.log 2>&1; then \
 	  tail -20 $(BUILD)/bridge_race_bad/run.log; echo "bridge_race passed the asynchronous hclk reset copy"; exit 1; \
 	fi
@@ -62,6 +63,17 @@ bridge-race-bad:
 	  && grep -q '^bridge_race: FAIL' $(BUILD)/bridge_race_bad/run.log || { tail -20 $(BUILD)/bridge_race_bad/run.log; exit 1; }
 	@grep '^bridge_race: ' $(BUILD)/bridge_race_bad/run.log
 	@echo "bridge_race failed the asynchronous hclk reset copy, as it must"
+
+bridge-race-bad-hresetn:
+	@mkdir -p $(BUILD)/bridge_race_bad_hresetn
+	@if python3 tests/bridge_race/run.py --work $(BUILD)/bridge_race_bad_hresetn --hresetn-in-issue --cases hresetn \
+	    > $(BUILD)/bridge_race_bad_hresetn/run.log 2>&1; then \
+	  tail -20 $(BUILD)/bridge_race_bad_hresetn/run.log; echo "bridge_race passed the copy with hresetn in the issue term"; exit 1; \
+	fi
+	@grep -q '^bridge_race: hresetn, [1-9][0-9]* of' $(BUILD)/bridge_race_bad_hresetn/run.log \
+	  && grep -q '^bridge_race: FAIL' $(BUILD)/bridge_race_bad_hresetn/run.log || { tail -20 $(BUILD)/bridge_race_bad_hresetn/run.log; exit 1; }
+	@grep '^bridge_race: ' $(BUILD)/bridge_race_bad_hresetn/run.log
+	@echo "bridge_race failed the copy with hresetn in the issue term, as it must"
 
 include flow/flow.mk
 include flow/handoff.mk

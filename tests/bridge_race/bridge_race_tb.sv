@@ -24,7 +24,6 @@ module bridge_race_tb;
   logic [79:0] rx_iq = '0;
   logic [4:0]  rx_mark = '0;
   logic        hclk = 0;
-  logic        hresetn = 0;
   logic        ahb_hsel = 0;
   logic [15:0] ahb_haddr = '0;
   logic [1:0]  ahb_htrans = '0;
@@ -39,14 +38,17 @@ module bridge_race_tb;
   logic [15:0] scan_in = '0;
 
   logic        core_reset_n [3] = '{default: 1'b0};
+  logic        bus_reset_n [3] = '{default: 1'b0};
   wire         bus_ready [3];
   wire         bus_error [3];
   wire  [31:0] bus_rdata [3];
 
-  // dut_ref never sees the fall. dut_old sees it just after an hclk or clk_rx edge, and dut_new
-  // just before the same edge, where it then takes a mixture of both instances' flops.
+  // dut_ref never sees the raced fall of rst_core_n or hresetn. dut_old sees it just after an hclk
+  // or clk_rx edge, and dut_new just before the same edge, where it then takes a mixture of both
+  // instances' flops.
   llrf dut_ref (
       .*,
+      .hresetn       (bus_reset_n[REF]),
       .rst_core_n    (core_reset_n[REF]),
       .ahb_hready    (bus_ready[REF]),
       .ahb_hrdata    (bus_rdata[REF]),
@@ -61,6 +63,7 @@ module bridge_race_tb;
 
   llrf dut_old (
       .*,
+      .hresetn       (bus_reset_n[OLD]),
       .rst_core_n    (core_reset_n[OLD]),
       .ahb_hready    (bus_ready[OLD]),
       .ahb_hrdata    (bus_rdata[OLD]),
@@ -75,6 +78,7 @@ module bridge_race_tb;
 
   llrf dut_new (
       .*,
+      .hresetn       (bus_reset_n[NEW]),
       .rst_core_n    (core_reset_n[NEW]),
       .ahb_hready    (bus_ready[NEW]),
       .ahb_hrdata    (bus_rdata[NEW]),
@@ -156,6 +160,7 @@ module bridge_race_tb;
   int          case_count = 0;
   int          failed_count = 0;
   int          differing_count = 0;
+  int          bus_differing_count = 0;
   string       case_failures [$];
 
   // The hclk copy of the core reset takes two edges, so a fall up to two edges ahead of the last
@@ -308,16 +313,21 @@ module bridge_race_tb;
     if (!(bus_ready[REF] && bus_ready[OLD] && bus_ready[NEW])) begin
       fail("bridge still busy, hresetn applied");
       wait_until(edge_time(last_edge()) + 1.0);
-      hresetn = 0;
+      bus_reset_n = '{default: 1'b0};
       wait_until(edge_time(last_edge() + 2) + 1.0);
-      hresetn = 1;
+      bus_reset_n = '{default: 1'b1};
     end
   endtask
 
-  // flops of the bridge's hclk side that have no clear
-  task automatic deposit(input logic [2:0] state_mask);
+  // Flops of the bridge's hclk side that have no clear, and the request toggle for a race of
+  // hresetn. The toggles of dut_old and dut_new part once a launch goes one way in one of them and
+  // the other way in the other, so the toggle takes the change of either instance at E, applied to
+  // its own value from before E.
+  task automatic deposit(input logic [2:0] state_mask, input bit hresetn_race, input logic [1:0] toggle_before);
     logic [2:0]  state_mix;
     logic        waited_mix;
+    logic        waited_launch_mix;
+    logic        request_toggle_mix;
     logic [15:2] capture_addr_mix;
     logic        capture_write_mix;
     logic [15:2] held_addr_mix;
@@ -330,18 +340,25 @@ module bridge_race_tb;
     differ = dut_old.u_ahb_bridge.state != dut_new.u_ahb_bridge.state
              || dut_old.u_ahb_bridge.read_data != dut_new.u_ahb_bridge.read_data
              || dut_old.u_ahb_bridge.waited != dut_new.u_ahb_bridge.waited
+             || dut_old.u_ahb_bridge.waited_launch != dut_new.u_ahb_bridge.waited_launch
              || dut_old.u_ahb_bridge.capture_addr != dut_new.u_ahb_bridge.capture_addr
              || dut_old.u_ahb_bridge.capture_write != dut_new.u_ahb_bridge.capture_write
              || dut_old.u_ahb_bridge.held_addr != dut_new.u_ahb_bridge.held_addr
              || dut_old.u_ahb_bridge.held_write != dut_new.u_ahb_bridge.held_write
-             || dut_old.u_ahb_bridge.held_wdata != dut_new.u_ahb_bridge.held_wdata;
-    if (differ) differing_count++;
+             || dut_old.u_ahb_bridge.held_wdata != dut_new.u_ahb_bridge.held_wdata
+             || (hresetn_race && (dut_old.u_ahb_bridge.request_toggle ^ toggle_before[0])
+                                 != (dut_new.u_ahb_bridge.request_toggle ^ toggle_before[1]));
+    if (differ && hresetn_race) bus_differing_count++;
+    else if (differ) differing_count++;
 
     state_mix = (dut_old.u_ahb_bridge.state & state_mask) | (dut_new.u_ahb_bridge.state & ~state_mask);
     mask = random32();
     waited_mix = mask[0] ? dut_old.u_ahb_bridge.waited : dut_new.u_ahb_bridge.waited;
     capture_write_mix = mask[1] ? dut_old.u_ahb_bridge.capture_write : dut_new.u_ahb_bridge.capture_write;
     held_write_mix = mask[2] ? dut_old.u_ahb_bridge.held_write : dut_new.u_ahb_bridge.held_write;
+    waited_launch_mix = mask[3] ? dut_old.u_ahb_bridge.waited_launch : dut_new.u_ahb_bridge.waited_launch;
+    request_toggle_mix = mask[4] ? dut_old.u_ahb_bridge.request_toggle ^ toggle_before[0] ^ toggle_before[1]
+                                 : dut_new.u_ahb_bridge.request_toggle;
     mask = random32();
     capture_addr_mix = (dut_old.u_ahb_bridge.capture_addr & mask[15:2])
                        | (dut_new.u_ahb_bridge.capture_addr & ~mask[15:2]);
@@ -353,30 +370,37 @@ module bridge_race_tb;
     read_data_mix = (dut_old.u_ahb_bridge.read_data & mask) | (dut_new.u_ahb_bridge.read_data & ~mask);
 
     // a released variable keeps the forced value until its next assignment, the next hclk edge
+    // or, for the request toggle, the next launch
     force dut_new.u_ahb_bridge.state = type(dut_new.u_ahb_bridge.state)'(state_mix);
     force dut_new.u_ahb_bridge.waited = waited_mix;
+    force dut_new.u_ahb_bridge.waited_launch = waited_launch_mix;
     force dut_new.u_ahb_bridge.capture_addr = capture_addr_mix;
     force dut_new.u_ahb_bridge.capture_write = capture_write_mix;
     force dut_new.u_ahb_bridge.held_addr = held_addr_mix;
     force dut_new.u_ahb_bridge.held_write = held_write_mix;
     force dut_new.u_ahb_bridge.held_wdata = held_wdata_mix;
     force dut_new.u_ahb_bridge.read_data = read_data_mix;
+    if (hresetn_race) force dut_new.u_ahb_bridge.request_toggle = request_toggle_mix;
     #(RACE_OFFSET);
     release dut_new.u_ahb_bridge.state;
     release dut_new.u_ahb_bridge.waited;
+    release dut_new.u_ahb_bridge.waited_launch;
     release dut_new.u_ahb_bridge.capture_addr;
     release dut_new.u_ahb_bridge.capture_write;
     release dut_new.u_ahb_bridge.held_addr;
     release dut_new.u_ahb_bridge.held_write;
     release dut_new.u_ahb_bridge.held_wdata;
     release dut_new.u_ahb_bridge.read_data;
+    if (hresetn_race) release dut_new.u_ahb_bridge.request_toggle;
 
     wait_until(edge_time(last_edge() + 1) - 1.0);
     if (dut_new.u_ahb_bridge.state != state_mix || dut_new.u_ahb_bridge.waited != waited_mix
+        || dut_new.u_ahb_bridge.waited_launch != waited_launch_mix
         || dut_new.u_ahb_bridge.capture_addr != capture_addr_mix
         || dut_new.u_ahb_bridge.capture_write != capture_write_mix
         || dut_new.u_ahb_bridge.held_addr != held_addr_mix || dut_new.u_ahb_bridge.held_write != held_write_mix
-        || dut_new.u_ahb_bridge.held_wdata != held_wdata_mix || dut_new.u_ahb_bridge.read_data != read_data_mix) begin
+        || dut_new.u_ahb_bridge.held_wdata != held_wdata_mix || dut_new.u_ahb_bridge.read_data != read_data_mix
+        || (hresetn_race && dut_new.u_ahb_bridge.request_toggle != request_toggle_mix)) begin
       fail("deposit in dut_new did not hold until the next hclk edge");
     end
   endtask
@@ -449,7 +473,7 @@ module bridge_race_tb;
       begin
         if (race) begin
           wait_until(edge_time(race_edge) + 2 * RACE_OFFSET);
-          deposit(state_mask);
+          deposit(state_mask, 0, 2'b00);
         end
       end
     join_none
@@ -545,6 +569,311 @@ module bridge_race_tb;
     end
     $display("case %0d %s: %s", case_count, case_failures.size() == 0 ? "ok" : "FAIL", label);
     $display("  %s", summary);
+  endtask
+
+  // hresetn cases
+  // Words 0 to 3 are GAIN_P, GAIN_I, GAIN_C and HARMONIC, words 4 to 7 are gate-window words 36 to
+  // 39. A held address mixed from two requests of one group stays inside that group.
+  localparam int WORDS = 8;
+  localparam int HARMONIC_WORD = 3;
+  localparam int GAIN_P_WORD = 0;
+  localparam int TABLE_FIRST_WORD = 5;
+  localparam int TABLE_SECOND_WORD = 6;
+  localparam int ORDINARY_FIRST_OFFSET = -1;
+  localparam int ORDINARY_LAST_OFFSET = 2;
+  localparam int SCENARIOS = 6;
+
+  logic [31:0] word_value [3][WORDS];
+
+  int          bus_case_count = 0;
+  int          bus_failed_count = 0;
+  int          bus_launched_count [3];
+  int          bus_dropped_count [3];
+
+  function automatic logic [15:0] word_address(input int word);
+    return word < 4 ? 16'h0010 + 16'(4 * word) : 16'h0490 + 16'(4 * (word - 4));
+  endfunction
+
+  function automatic logic [31:0] word_bits(input int word);
+    return word < 3 ? 32'h0000_FFFF : 32'hFFFF_FFFF;
+  endfunction
+
+  task automatic prepare_words();
+    logic [31:0] allowed [3][2];
+    logic [31:0] value;
+    logic [31:0] kept;
+    case_failures.delete();
+    for (int word = 0; word < WORDS; word++) begin
+      value = random32();
+      kept = value & word_bits(word);
+      allowed = '{3{'{2{kept}}}};
+      checked_access(1, word_address(word), value, allowed, "first write", last_edge() + 2);
+      checked_access(0, word_address(word), 0, allowed, "first read", last_edge() + 2);
+      for (int index = 0; index < 3; index++) word_value[index][word] = kept;
+    end
+    if (case_failures.size() != 0) begin
+      foreach (case_failures[index]) $display("  %s", case_failures[index]);
+      $fatal(1, "bridge_race: the words of the hresetn cases cannot be written");
+    end
+  endtask
+
+  // every instance idle, with no request left in its core
+  function automatic bit bridges_settled();
+    return bus_ready[REF] && bus_ready[OLD] && bus_ready[NEW] && !dut_ref.u_ahb_bridge.outstanding
+           && !dut_old.u_ahb_bridge.outstanding && !dut_new.u_ahb_bridge.outstanding;
+  endfunction
+
+  task automatic check_reset_idle(input int index, input int edge_index, input string fall_name);
+    if (!bus_ready[index] || bus_error[index] || bus_rdata[index] != 0) begin
+      fail($sformatf("%s: hreadyout %b hresp %b hrdata 0x%08h after edge %0d of the %s, expected 1, 0, 0",
+                     instance_name(index), bus_ready[index], bus_error[index], bus_rdata[index], edge_index,
+                     fall_name));
+    end
+  endtask
+
+  // Scenarios 0 and 1 race an ordinary write. In 2 to 5 a first request is launched, hresetn
+  // falls after its H1 for one edge, and a write taken in the first cycle after the release waits
+  // behind it, which the raced fall then meets. Offsets count from the address phase of the raced
+  // write. The return value is the last offset worth running, L + 1 of dut_ref for a waiting write.
+  task automatic run_bus_case(input int scenario, input int offset, input logic [2:0] state_mask,
+                              input realtime phase, output int last_offset);
+    bit          waiting;
+    bit          first_write;
+    int          first_word;
+    int          word;
+    int          first_edge;
+    int          address_edge;
+    int          race_edge;
+    int          decision_edge;
+    int          free_edge;
+    bit          waited_seen;
+    realtime     fall [3];
+    logic [31:0] first_data;
+    logic [31:0] data;
+    logic [31:0] kept;
+    logic [31:0] fresh;
+    logic [31:0] allowed [3][2];
+    string       label;
+    string       summary;
+
+    bus_case_count++;
+    case_failures.delete();
+    waiting = scenario >= 2;
+    first_write = scenario == 2 || scenario == 4;
+    first_word = scenario < 4 ? HARMONIC_WORD : TABLE_FIRST_WORD;
+    word = scenario == 1 ? TABLE_FIRST_WORD : scenario < 2 ? HARMONIC_WORD
+           : scenario < 4 ? GAIN_P_WORD : TABLE_SECOND_WORD;
+    first_data = random32();
+    data = random32();
+    kept = data & word_bits(word);
+    free_edge = 0;
+    waited_seen = 0;
+
+    if (waiting) begin
+      first_edge = last_edge() + 4;
+      address_edge = first_edge + 3;
+      set_core_phase(first_edge, phase);
+    end else begin
+      address_edge = last_edge() + 4;
+      set_core_phase(address_edge, phase);
+    end
+    race_edge = address_edge + offset;
+    if (waiting) begin
+      label = $sformatf("%s 0x%04h, hresetn low at A+2, then write 0x%04h taken at A+3 waits, fall at %s",
+                        direction_name(first_write), word_address(first_word), word_address(word),
+                        edge_name(race_edge - first_edge));
+    end else begin
+      label = $sformatf("write 0x%04h, fall at %s", word_address(word), edge_name(offset));
+    end
+    label = {label, $sformatf(" -/+%.1f ns, state mask %03b, phase %.3f ns", RACE_OFFSET, state_mask, phase)};
+
+    fall[OLD] = edge_time(race_edge) + RACE_OFFSET;
+    fall[NEW] = edge_time(race_edge) - RACE_OFFSET;
+    fork
+      begin
+        wait_until(fall[NEW]);
+        bus_reset_n[NEW] = 0;
+      end
+      begin
+        wait_until(fall[OLD]);
+        bus_reset_n[OLD] = 0;
+      end
+      begin
+        logic [1:0] toggle_before;
+        wait_until(edge_time(race_edge) - 1.0);
+        toggle_before = {dut_new.u_ahb_bridge.request_toggle, dut_old.u_ahb_bridge.request_toggle};
+        wait_until(edge_time(race_edge) + 2 * RACE_OFFSET);
+        deposit(state_mask, 1, toggle_before);
+      end
+
+      // release three edges later, idle bus from the first edge after E
+      begin
+        for (int edge_index = race_edge + 1; edge_index <= race_edge + 4; edge_index++) begin
+          wait_until(edge_time(edge_index) + 1.0);
+          if (edge_index == race_edge + 3) begin
+            bus_reset_n[OLD] = 1;
+            bus_reset_n[NEW] = 1;
+          end
+          wait_until(edge_time(edge_index) + HCLK_PERIOD / 2);
+          check_reset_idle(OLD, edge_index - race_edge, "raced fall");
+          check_reset_idle(NEW, edge_index - race_edge, "raced fall");
+        end
+      end
+
+      // edge at which dut_ref takes the write data
+      begin
+        if (waiting) begin
+          wait_until(edge_time(address_edge + 1) + 1.0);
+          waited_seen = dut_ref.u_ahb_bridge.waited;
+          for (int edge_index = address_edge + 2; edge_index <= address_edge + TIMEOUT_CYCLES; edge_index++) begin
+            wait_until(edge_time(edge_index) - 1.0);
+            if (dut_ref.u_ahb_bridge.waited_ready) begin
+              free_edge = edge_index;
+              break;
+            end
+          end
+        end else begin
+          free_edge = address_edge + 1;
+        end
+      end
+
+      // bus
+      begin
+        if (waiting) begin
+          wait_until(edge_time(first_edge - 1) + 1.0);
+          ahb_hsel = 1;
+          ahb_htrans = 2'b10;
+          ahb_haddr = word_address(first_word);
+          ahb_hwrite = first_write;
+          ahb_hsize = 3'd2;
+          wait_until(edge_time(first_edge) + 1.0);
+          ahb_hsel = 0;
+          ahb_htrans = 2'b00;
+          ahb_haddr = 16'(random32());
+          ahb_hwdata = first_write ? first_data : random32();
+
+          // all three in reset for the edge after H1
+          wait_until(edge_time(first_edge + 1) + 1.0);
+          bus_reset_n = '{default: 1'b0};
+          ahb_hwdata = random32();
+          wait_until(edge_time(first_edge + 2) + 1.0);
+          for (int index = 0; index < 3; index++) check_reset_idle(index, 1, "first fall");
+          bus_reset_n = '{default: 1'b1};
+        end
+
+        wait_until(edge_time(address_edge - 1) + 1.0);
+        ahb_hsel = 1;
+        ahb_htrans = 2'b10;
+        ahb_haddr = word_address(word);
+        ahb_hwrite = 1;
+        ahb_hsize = 3'd2;
+        wait_until(edge_time(address_edge) + 1.0);
+        ahb_hsel = 0;
+        ahb_htrans = 2'b00;
+        ahb_haddr = 16'(random32());
+        ahb_hwrite = random32() % 2 == 0;
+        ahb_hwdata = data;
+
+        // a master in reset drives junk once dut_ref has its data
+        for (int edge_index = address_edge + 1; edge_index <= address_edge + TIMEOUT_CYCLES; edge_index++) begin
+          wait_until(edge_time(edge_index) + 1.0);
+          if (edge_index >= race_edge && free_edge != 0 && edge_index >= free_edge) break;
+        end
+        ahb_hwdata = random32();
+      end
+    join
+
+    if (waiting) begin
+      if (!waited_seen || free_edge == 0) begin
+        fail($sformatf("dut_ref: the write did not wait in ISSUE (waited %b, core free at %s)", waited_seen,
+                       free_edge == 0 ? "no edge" : edge_name(free_edge - first_edge)));
+        free_edge = address_edge + 1;
+      end
+      decision_edge = free_edge;
+      last_offset = free_edge + 2 - address_edge;
+      label = {label, $sformatf(", core free at %s", edge_name(free_edge - first_edge))};
+    end else begin
+      decision_edge = address_edge;
+      last_offset = ORDINARY_LAST_OFFSET;
+    end
+
+    // requests in flight performed
+    for (int count = 0; count < TIMEOUT_CYCLES && !bridges_settled(); count++) begin
+      wait_until(edge_time(last_edge() + 1) + HCLK_PERIOD / 2);
+    end
+    if (!bridges_settled()) begin
+      fail($sformatf("bridge busy %0d cycles after the release", TIMEOUT_CYCLES));
+      wait_idle();
+    end
+
+    // The earlier request was launched before any fall. dut_old sampled hresetn high at E and the
+    // edge at which the raced write is decided is A, or the edge that found the core free; dut_new
+    // may have counted the fall for E or E + 1.
+    if (first_write) begin
+      for (int index = 0; index < 3; index++) word_value[index][first_word] = first_data & word_bits(first_word);
+    end
+    summary = "";
+    for (int group_word = word / 4 * 4; group_word < word / 4 * 4 + 4; group_word++) begin
+      for (int index = 0; index < 3; index++) begin
+        allowed[index] = '{2{word_value[index][group_word]}};
+        if (group_word == word) begin
+          if (index == REF || race_edge > decision_edge || (index == OLD && race_edge == decision_edge)) begin
+            allowed[index] = '{2{kept}};
+          end else if (race_edge == decision_edge) begin
+            allowed[index][1] = kept;
+          end
+        end
+      end
+      checked_access(0, word_address(group_word), 0, allowed,
+                     $sformatf("read of 0x%04h", word_address(group_word)), last_edge() + 2);
+      for (int index = 0; index < 3; index++) begin
+        if (group_word == word && index != REF) begin
+          if (end_data[index] == kept) begin
+            bus_launched_count[index]++;
+            summary = {summary, $sformatf("%s%s launched", summary == "" ? "" : ", ", instance_name(index))};
+          end else begin
+            bus_dropped_count[index]++;
+            summary = {summary, $sformatf("%s%s dropped", summary == "" ? "" : ", ", instance_name(index))};
+          end
+        end
+        word_value[index][group_word] = end_data[index];
+      end
+    end
+
+    // the bus after the release
+    fresh = random32();
+    kept = fresh & word_bits(word);
+    allowed = '{3{'{2{kept}}}};
+    checked_access(1, word_address(word), fresh, allowed, "write", last_edge() + 2);
+    checked_access(0, word_address(word), 0, allowed, "read-back", last_edge() + 2);
+    for (int index = 0; index < 3; index++) word_value[index][word] = kept;
+
+    if (case_failures.size() != 0) begin
+      bus_failed_count++;
+      $display("FAIL case hresetn %0d: %s", bus_case_count, label);
+      foreach (case_failures[index]) $display("  %s", case_failures[index]);
+    end
+    $display("case hresetn %0d %s: %s", bus_case_count, case_failures.size() == 0 ? "ok" : "FAIL", label);
+    $display("  %s", summary);
+  endtask
+
+  task automatic run_bus_cases(input int phases);
+    int last_offset;
+    prepare_words();
+    for (int scenario = 0; scenario < SCENARIOS; scenario++) begin
+      for (int round = 0; round < phases; round++) begin
+        realtime phase;
+        phase = random_time(CORE_PERIOD);
+        last_offset = scenario < 2 ? ORDINARY_LAST_OFFSET : 1;
+        for (int offset = scenario < 2 ? ORDINARY_FIRST_OFFSET : 0; offset <= last_offset; offset++) begin
+          for (int mask = 0; mask < 8; mask++) begin
+            int reported;
+            run_bus_case(scenario, offset, 3'(mask), phase, reported);
+            if (reported > last_offset) last_offset = reported;
+          end
+        end
+      end
+    end
   endtask
 
   // receive lanes
@@ -802,6 +1131,8 @@ module bridge_race_tb;
     int first_cycle;
     int last_cycle;
     int rx_cases;
+    int core_cases;
+    int bus_phases;
     realtime offsets [3];
 
     offsets = '{5.0, 10.0, 15.0};
@@ -810,6 +1141,8 @@ module bridge_race_tb;
     if (!$value$plusargs("first_cycle=%d", first_cycle)) first_cycle = -1;
     if (!$value$plusargs("last_cycle=%d", last_cycle)) last_cycle = 12;
     if (!$value$plusargs("rx_cases=%d", rx_cases)) rx_cases = 300;
+    if (!$value$plusargs("core_cases=%d", core_cases)) core_cases = 1;
+    if (!$value$plusargs("hresetn_phases=%d", bus_phases)) bus_phases = 3;
     void'($value$plusargs("okay_edges=%d", okay_edges));
     void'($value$plusargs("error_edges=%d", error_edges));
     random_state ^= 32'(seed) * 32'h9E37_79B9;
@@ -819,14 +1152,14 @@ module bridge_race_tb;
     rst_rx_n = 0;
     rst_tmg_n = 0;
     wait_until(edge_time(4) + 1.0);
-    hresetn = 1;
+    bus_reset_n = '{default: 1'b1};
     rst_rx_n = 1;
     rst_tmg_n = 1;
     core_reset_n = '{default: 1'b1};
     wait_until(edge_time(20));
     prepare();
 
-    for (int kind = 0; kind < 4; kind++) begin
+    for (int kind = 0; kind < (core_cases != 0 ? 4 : 0); kind++) begin
       for (int cycle = first_cycle; cycle <= last_cycle; cycle++) begin
         for (int round = 0; round < phases; round++) begin
           realtime phase;
@@ -839,7 +1172,8 @@ module bridge_race_tb;
       end
     end
 
-    run_rx_cases(rx_cases);
+    if (bus_phases > 0) run_bus_cases(bus_phases);
+    if (rx_cases > 0) run_rx_cases(rx_cases);
 
     $display("bridge_race: %0d race cases in which dut_old and dut_new took different bridge values",
              differing_count);
@@ -852,10 +1186,20 @@ module bridge_race_tb;
              rx_differing_count);
     $display("bridge_race: receive lanes, %0d samples checked, %0d out of sequence between a fall and its core reset",
              rx_sample_count, rx_stale_count);
+    $display("bridge_race: hresetn, %0d race cases in which dut_old and dut_new took different bridge values",
+             bus_differing_count);
+    $display("bridge_race: hresetn, raced write launched in %0d and dropped in %0d cases by dut_old, %0d and %0d %s",
+             bus_launched_count[OLD], bus_dropped_count[OLD], bus_launched_count[NEW], bus_dropped_count[NEW],
+             "by dut_new");
     $display("bridge_race: bridge, %0d of %0d cases failed", failed_count, case_count);
+    $display("bridge_race: hresetn, %0d of %0d cases failed", bus_failed_count, bus_case_count);
     $display("bridge_race: receive lanes, %0d of %0d cases failed", rx_failed_count, rx_case_count);
-    $display("bridge_race: %0d of %0d cases failed", failed_count + rx_failed_count, case_count + rx_case_count);
-    if (case_count == 0 || rx_case_count == 0 || rx_sample_count == 0) $fatal(1, "bridge_race: no case ran");
+    $display("bridge_race: %0d of %0d cases failed", failed_count + bus_failed_count + rx_failed_count,
+             case_count + bus_case_count + rx_case_count);
+    if ((core_cases != 0 && case_count == 0) || (bus_phases > 0 && bus_case_count == 0)
+        || (rx_cases > 0 && (rx_case_count == 0 || rx_sample_count == 0))) begin
+      $fatal(1, "bridge_race: no case ran");
+    end
     $finish;
   end
 
