@@ -2,7 +2,7 @@
 Design review
 =============
 
-The block plan was reviewed before design work from the requirements and the plan alone. Each finding below was shown with a failing case, and the fix is part of the specification. The last column names the testbench run, project script or sign-off check that covers it. Findings R1 to R13 come from the first review and S1 to S4 from a second one. T1 to T3 come from the review of the change made after the fourth layout (SRAM port 0 read capture and the bridge's core copies of its request), given the requirements, the specification and the change alone.
+The block plan was reviewed before design work from the requirements and the plan alone. Each finding below was shown with a failing case, and the fix is part of the specification. The last column names the testbench run, project script or sign-off check that covers it. Findings R1 to R13 come from the first review and S1 to S4 from a second one. T1 to T3 come from the review of the change made after the fourth layout (SRAM port 0 read capture and the bridge's core copies of its request), given the requirements, the specification and the change alone. L1 comes from a review of the released layout against the requirements, and B1 to B4 from the review of the change that followed it (the bridge's launch behind a request from before ``hresetn``, its copy of the core reset, and the cavity markers).
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +109,32 @@ The block plan was reviewed before design work from the requirements and the pla
      - The interface description gives the data phase of each access class, the run-write outcome and the integrator read in a write-back cycle. The specification gives the capture edge, the copy edge and the bound's derivation.
      - bench runs ``test=bus_timing`` (each access class at 24 phases, run writes in each fetch cycle and the cycle after) and ``test=collide``; sign-off setup at ss in ``func`` and ``shift`` and capacitance on the fifth layout
    * - T3
-     - Left open by T1: a master whose own asynchronous reset changes its address-phase outputs inside the setup window of the edge that takes them can still have a mixed address taken and launched at the next edge. The bridge's decisions on ``ready`` and ``outstanding``, which ``rst_core_n`` clears asynchronously, can settle bit by bit when ``rst_core_n`` falls near an ``hclk`` edge, which the review of the change did not analyse.
+     - Left open by T1: a master whose own asynchronous reset changes its address-phase outputs inside the setup window of the edge that takes them can still have a mixed address taken and launched at the next edge. The bridge's decisions on ``ready`` and ``outstanding``, which ``rst_core_n`` cleared asynchronously, settle bit by bit when ``rst_core_n`` falls inside the setup window of an ``hclk`` edge. A write in its first data-phase cycle can then end OKAY without being performed, or with a one-cycle ERROR, and a read can end OKAY with some data bits cleared.
+     - Medium
+     - The bridge's copy of the core reset in ``hclk`` is asserted on an ``hclk`` edge by a two-flop synchronizer without a clear, as in ``clk_core``, so ``ready``, the acknowledge synchronizer and the request toggle never change inside the setup window of the response state and the read data. The master's own reset is left to the master. Closing it would cost one ``hclk`` cycle per transfer, and the interface description requires the master to hold its write data until the launch edge.
+     - ``make bridge-race``, two copies of the block with ``rst_core_n`` falling on either side of an ``hclk`` edge and every mix of their state bits and random mixes of the other flops without a clear, which fails on the asynchronous copy
+   * - L1
+     - Four of the 85 receive capture points are captured by nothing. With the markers of the cavity lanes ignored, synthesis removes their capture flops and FIFO bits, ``rx_mark[1]`` to ``rx_mark[4]`` are unread, and the lane skew report measures 81 points, so the receive budgets are met without four of the timed pins.
+     - High
+     - A marked sample on a cavity lane restarts that lane's sum, so every lane's marker reaches its FIFO and the core.
+     - bench run ``test=resets``, with cavity markers at every position of the sum's count and at the restart flag, and the skew report with 34 capture flops in every lane
+   * - B1
+     - ``rst_core_n`` falls 0.5 ns before a ``clk_core`` edge and 16.5 ns before an ``hclk`` edge E1. The bridge's copy asserts only after E2, so an access whose address phase ends at E1 or E2 is taken with ``ready`` still at 1. One taken at E1 is launched into a core already in reset and gets its ERROR after three wait states, where the interface description promised the ERROR at once.
+     - Medium
+     - None in the design, since the copy cannot assert before its second ``hclk`` edge. The interface description gives the wait states and the bound for an access taken at the first two edges (three with a late synchronizer), and no such access has an effect, because the core reset acts before the request reaches the core's decode.
+     - ``make bridge-race``, falls from the edge before the end of the address phase on
+   * - B2
+     - The first repair of the launch behind a request from before ``hresetn`` gated ``issue`` with the ``hresetn`` pin. ``hresetn`` falling inside the setup window of the edge that finds the core free can then flip the request toggle while the held registers keep the earlier request, so the core performs that earlier write again, or a mix of old and new bits.
+     - Medium
+     - The waiting request takes its address and data at that edge from registered state alone, and one flop samples ``hresetn`` there and launches it at the next edge.
+     - ``make bridge-race``, ``hresetn`` falling on either side of every edge of an ordinary and of a waiting write, with each mix of the bridge's flops, and ``make bridge-race-bad-hresetn``, which fails on the first repair
+   * - B3
+     - The new outcome of a transfer in flight at a core reset said that a fall in the setup window of the first edge makes a data phase that ends at the fourth edge end OKAY, and that every ERROR ends at the sixth edge. The first flop of the copy can resolve either way, and an ERROR from ISSUE or CHECK ends at the fifth edge.
      - Low
-     - None in the design. Closing the first would cost one ``hclk`` cycle per transfer. The interface description requires the master to hold its write data until the launch edge.
-     - not covered by a test
+     - The interface description and the specification give both as bounds: OKAY can also come at the fourth edge, and the ERROR ends by the sixth edge, or the seventh.
+     - ``make bridge-race``, which measured the latest end of an ERROR at 119.9 ns after the fall, the sixth edge
+   * - B4
+     - With ``CAV_ENGINES`` at 4 a cavity sum is one sample and never reads ``sample_mark``, so synthesis removes the markers of lanes 1 to 4 again and the skew report stops on them.
+     - Low
+     - None in the design, because a sum of one sample has nothing to restart. The specification says that the 85 capture points hold only with one or two engines, and the block is built with one.
+     - not covered, because the block is built with one engine only

@@ -2,7 +2,7 @@
 Verification
 ============
 
-The block is verified by a self-checking top-level testbench (``tb/``), written from the specification and the interface description, and run by ``signoff`` in Verilator. A bit-accurate reference model in Python (``model/``), written from the same documents before the RTL, writes the vector files in ``tests/cases``. Each run first checks the testbench's own reference functions (CORDIC, loop arithmetic, segment values, combiner) against those vectors, and then compares the design against them at the pins and through register reads.
+The block is verified by a self-checking top-level testbench (``tb/``), written from the specification and the interface description, and run by ``signoff`` in Verilator. A bit-accurate reference model in Python (``model/``), written from the same documents before the RTL, writes the vector files in ``tests/cases``. Each run first checks the testbench's own reference functions (CORDIC, loop arithmetic, segment values, combiner, cavity sums with markers) against those vectors, and then compares the design against them at the pins and through register reads.
 
 Where a crossing's exact cycle depends on clock phases that the specification leaves open, the testbench keeps one model history for each allowed latency and drops those that the pins, the read data or the length of a bus data phase contradict. A check fails when no history is left.
 
@@ -19,7 +19,7 @@ Runs
    * - ``test=rx_clock``
      - ``clk_rx`` at 40 MHz, then a sweep to 64 MHz within the run
    * - ``test=resets`` (seeds 1 and 3)
-     - each reset alone in mid-traffic with an access in the first cycle after it, and the resets at their minimum lengths, alone and together, from a running state
+     - each reset alone in mid-traffic with an access in the first cycle after it, and the resets at their minimum lengths, alone and together, from a running state. Cavity markers on each of lanes 1 to 4 on the restart sample after an ``rst_rx_n`` release and on the first, second, third and fourth sample of a sum, with each group in turn the loop reference for two turns, checked through ``CAVITY[g]`` reads and the transmit phase
    * - ``test=crossings``
      - ``rst_core_n`` and ``hresetn`` in each cycle of a bus write, ``rst_core_n`` and ``rst_tmg_n`` across an event, ``rst_core_n`` at six phases of ``clk_core`` (R9, S1), ``rst_rx_n`` over a whole ``clk_rx`` period
    * - ``test=shift_mode``
@@ -31,13 +31,13 @@ Runs
    * - ``test=events``
      - R4 and S3, an event in each of the last cycles of the preceding segment and before the breakpoint is fetched, and R6 after odd and even event counts
    * - ``test=ahb``
-     - non-word, unaligned and unmapped accesses, accesses during the core reset and at each ``hclk`` edge after its release, back-to-back transfers, a transfer in the first cycle after ``hresetn`` (S2), and ``hresetn`` falling at 79 phases around the launch edge of a write
+     - non-word, unaligned and unmapped accesses, accesses during the core reset and at each ``hclk`` edge after its release, back-to-back transfers, a transfer in the first cycle after ``hresetn`` (S2), and ``hresetn`` falling at 79 phases around the launch edge of a write. A ``HARMONIC`` write in the first cycle after an ``hresetn`` release waits for a read cut off by that reset, with the read's acknowledge at six phases of ``clk_core`` from 7.75 ns before to 3.75 ns after the write's H1, and ``hresetn`` falls again so that it is first sampled low at the first, second or third ``hclk`` edge after that H1. The write must be dropped when the edge at which it takes its address and data samples ``hresetn`` low, and performed otherwise, which is checked by reading ``HARMONIC`` back and at the transmit phase
    * - ``test=scenario``
      - the model's two-turn bunch scenario, with ``TERM``, ``LAST_BUNCH`` and the integrators read back
    * - ``test=bus_timing``
      - every access class of the transfer timing table at 24 phases of ``hclk`` against ``clk_core``, with every word written read back, and a ``SEQ_CTRL`` write with the run bit in the start cycle of a segment, in each of the six cycles of the fetch that follows it and in the cycle after that fetch
 
-In the sign-off of the tenth layout (``make signoff`` on a clean checkout of 8714776) all twelve runs passed in 5.0 s of simulation, the longest being ``test=ahb`` with 0.7 s. The bench caught 29 of 30 mutants and 20 of 20 in control logic, and reached 100% of lines and 99.6% of branches (254 of 255, the one left being the saturation below). Gate-level simulation passed every run on the synthesized and the final netlist, from three random starts and from all ones. The bench then gained the other-row writes of ``test=collide`` and the past-the-last-slot word of ``test=short_turn``. With them, ``signoff run signoff/llrf.toml --only lock,design,bench,gatesim,mutants,coverage`` on the same netlists passed every run in 4.3 s of simulation (the longest ``test=events`` with 0.6 s), every gate-level run, 29 of 30 and 20 of 20 mutants, and the same coverage. The bench is at the sign-off's limit of twelve runs, so a new test must join an existing run.
+In the sign-off of the tenth layout (``make signoff`` on a clean checkout of 8714776) all twelve runs passed in 5.0 s of simulation, the longest being ``test=ahb`` with 0.7 s. The bench caught 29 of 30 mutants and 20 of 20 in control logic, and reached 100% of lines and 99.6% of branches (254 of 255, the one left being the saturation below). Gate-level simulation passed every run on the synthesized and the final netlist, from three random starts and from all ones. The bench then gained the other-row writes of ``test=collide`` and the past-the-last-slot word of ``test=short_turn``. With them, ``signoff run signoff/llrf.toml --only lock,design,bench,gatesim,mutants,coverage`` on the same netlists passed every run in 4.3 s of simulation (the longest ``test=events`` with 0.6 s), every gate-level run, 29 of 30 and 20 of 20 mutants, and the same coverage. After the cavity markers of ``test=resets`` and the waiting write of ``test=ahb`` were added, ``signoff run signoff/llrf.toml --only lock,design,bench,mutants,coverage`` on the RTL passed every run in 5.8 s of simulation (the longest ``test=workload`` with 0.8 s), caught 29 of 30 mutants and 20 of 20 in control logic, and reached the same coverage. The bench is at the sign-off's limit of twelve runs, so a new test must join an existing run.
 
 Bus transfer timing
 -------------------
@@ -46,7 +46,7 @@ Every run checks each AHB transfer against the interface description (AHB-Lite, 
 
 A transfer taken within ten ``hclk`` edges of a core release, or behind a request cut off by ``hresetn``, may be launched late, so it is held only to its data phase and not to the first free cycle. With ``test_mode`` at 1 no transfer timing is checked, because the specification gives none.
 
-The model takes ``BEAM_CTRL`` in cycle 2 of a marked sample, as the gate does. The cycle of the port 1 read of a gate window or an offset is left open by the specification, so the model reads these rows with the writes performed up to cycle 2 of the sample, and lets a write to the row in cycle 2 or 3 be held or not.
+The model takes ``BEAM_CTRL`` in cycle 2 of a marked sample, as the gate does. The model reads a gate window or an offset with the writes performed up to cycle 2 of the sample, and lets a write to the row in cycle 2 or 3 be held or not, so it does not check the cycle of the port 1 read, cycle 2, that the specification gives.
 
 In ``test=bus_timing`` each access is placed by stretching one low phase of ``hclk`` by up to 20 ns, so that H1 lies 0.25 to 11.75 ns before a chosen ``clk_core`` edge, in steps of 0.5 ns. A breakpoint access is placed in each read cycle of a fetch of group 0, and an integrator access in the cycle of a write-back. Every class must be reached at 20 phases or more. The data phases seen in the sign-off run above are:
 
@@ -105,6 +105,8 @@ In ``test=ahb``, ``hresetn`` falls at 79 phases from 40 ns before the launch edg
 
 Every edge that samples ``hresetn`` low must leave ``ahb_hreadyout`` at 1, ``ahb_hresp`` at 0 and ``ahb_hrdata`` at 0.
 
+The waiting write of ``test=ahb`` is taken in the first cycle after an ``hresetn`` release while a read cut off by that reset is still in the core. It must be dropped when the edge that finds the core free samples ``hresetn`` low, and performed whole otherwise. Zero-delay simulation never puts that fall inside a setup window, which ``make bridge-race`` models instead.
+
 Project checks
 ==============
 
@@ -141,8 +143,11 @@ Project checks
    * - every SRAM read-data net at global route reaches the cells that it reached after the clock stage, so that no repair touched it
      - ``make read-nets``
      - a copy of the global-route database with a buffer in front of one read-data net's flop (``make read-nets-bad``)
+   * - bridge and receive lanes against ``rst_core_n`` or ``hresetn`` falling inside a setup window, each flop without a clear taking its old or new value (tests/bridge_race/README.rst)
+     - ``make bridge-race``
+     - the ``hclk`` copy of the core reset built to clear asynchronously (``make bridge-race-bad``), and the launch gated by the ``hresetn`` pin (``make bridge-race-bad-hresetn``)
 
-``make signoff`` runs the skew report, utilization, chain check, scan shift, four-state simulation, current density check and read-data net check, each with its bad case, after the signoff command. The skew report then reads the signoff run's extracted parasitics for its corner. The read-data net check failed on the tenth layout, where three read-data nets were buffered by the repair at global route (runs/closure.rst, Read-data nets at global route), and passed on the eleventh and twelfth layouts' global routes (runs/closure.rst, Twelfth layout). The model self-test and the floorplan check run in ``make ci``.
+``make signoff`` runs the skew report, utilization, chain check, scan shift, four-state simulation, current density check, read-data net check and reset race check, each with its bad cases, after the signoff command. The skew report then reads the signoff run's extracted parasitics for its corner. The read-data net check failed on the tenth layout, where three read-data nets were buffered by the repair at global route (runs/closure.rst, Read-data nets at global route), and passed on the eleventh and twelfth layouts' global routes (runs/closure.rst, Twelfth layout). The model self-test, the floorplan check and the reset race check run in ``make ci``.
 
 The four-state simulation uses the synthesized netlist with the kit's cell models, because Icarus does not read the ``inside`` operator of the bridge RTL.
 
@@ -157,6 +162,8 @@ Known gaps
 * Bit 0 of a read pointer synchronized into ``clk_rx`` stuck at 1 (seed 3) and the two changes to ``restart_done`` (seed 4) act only through the full flag of a receive FIFO. The first needs seven words seen by the write side and the others a full FIFO. At 64 MHz a word is freed within about 80 ns of its write, so the write side sees at most five words, or six when every synchronizer takes its change one edge late.
 * The gate-window case of ``test=short_turn`` rests on the window rules applying only to slots 0 to ``last_slot``. Its row 2 lies past the last slot and opens and closes at sample 1.
 * Zero-delay simulation never takes a change one edge late, so a data phase of 9 cycles for a table or breakpoint write that does not wait for its port is not reached. The allowance for a late edge is used only where two edges lie within 1 ns.
-* A write to a gate window or an offset in cycle 2 or 3 of a sample that reads its row may be held or not, so the testbench also accepts such a write held in both cycles.
+* The testbench lets a write to a gate window or an offset in cycle 2 or 3 of a sample that reads its row be held or not, so it also accepts such a write held in both cycles, or in neither.
 * A run write cannot be placed in the fetch that follows another run write, because two bus accesses are at least twelve core cycles apart. The run writes of ``test=bus_timing`` meet only fetches that follow a segment start.
 * The RTL match of the tenth layout's sign-off rests on 20,000 random cycles for 34 of its 22,165 compare points (transmit phase bits), where the proof was incomplete. Equivalence and the RTL match compare only with ``scan_en`` and ``test_mode`` at 0. Crossings are judged for their structure only: Gray coding, pulse widths and data stability rest on the bench.
+* The testbench accepts either OKAY or ERROR for a transfer cut by ``rst_core_n``. The window in which such a transfer still ends OKAY and the bound on the end of its ERROR are checked only by ``make bridge-race``, on one register and one gate-window word.
+* Random cavity markers are held off for 2.5 us after each core release, so that a one-sample slip of a FIFO's write pointer is not realigned by a marker before a cavity read shows it. Markers on the restart sample come only from the two directed ``rst_rx_n`` releases of ``test=resets``.

@@ -308,7 +308,8 @@ class CavityAveraging:
         return taken
 
     def accumulate(self, cycle, group, sample):
-        if sample.restart:
+        # a marked sample starts a new sum, and the samples before it are dropped
+        if sample.restart or sample.mark:
             self.count[group] = 0
             self.sum_i[group] = 0
             self.sum_q[group] = 0

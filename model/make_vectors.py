@@ -201,6 +201,75 @@ def segment_records(rng):
     return records
 
 
+# cavity averaging
+
+CAVITY_PATTERN = (True, True, True, False)
+
+
+def cavity_stream(rng):
+    """samples of lanes 1 to 4 in three of four cycles, with markers at every position of a
+    sum and on the two samples with the restart flag"""
+    records = []
+    countdown = [0, 1, 2, 3]
+    marked = [0] * model.GROUPS
+    amplitude = [rng.randrange(3000, 20000) for _ in range(model.GROUPS)]
+    phase = [rng.randrange(65536) for _ in range(model.GROUPS)]
+    step = [rng.randrange(-900, 900) for _ in range(model.GROUPS)]
+    sample_index = 0
+    for cycle in range(240):
+        if not CAVITY_PATTERN[cycle % len(CAVITY_PATTERN)]:
+            records.append(([(0, 0)] * model.GROUPS, 0, False, False))
+            continue
+        restart = sample_index in (0, 101)
+        lanes = []
+        marks = 0
+        for group in range(model.GROUPS):
+            phase[group] += step[group]
+            i, q = phasor(amplitude[group], phase[group])
+            lanes.append((i + rng.randrange(-30, 31), q + rng.randrange(-30, 31)))
+            # gaps of 5, 6, 7 and 8 samples put a marker on sample 2, 3, 4 and 1 of a sum
+            if countdown[group] == 0:
+                marks |= 1 << group
+                countdown[group] = 4 + marked[group] % 4
+                marked[group] += 1
+            else:
+                countdown[group] -= 1
+            if restart:
+                marks |= 1 << group
+        records.append((lanes, marks, restart, True))
+        sample_index += 1
+    return records
+
+
+def cavity_results(records, cav_engines):
+    """result words of each group in the order they are made"""
+    averaging = model.CavityAveraging(cav_engines)
+    results = [[] for _ in range(model.GROUPS)]
+    for cycle in range(len(records) + 40):
+        for group, sum_i, sum_q in averaging.take(cycle):
+            results[group].append(averaging.result(sum_i, sum_q))
+        if cycle >= len(records):
+            continue
+        lanes, marks, restart, present = records[cycle]
+        if present:
+            for group, (i, q) in enumerate(lanes):
+                averaging.accumulate(cycle, group, model.Sample(i, q, bool(marks >> group & 1),
+                                                                restart))
+    return results
+
+
+def cavity_words(rng):
+    records = cavity_stream(rng)
+    words = [len(records)]
+    for lanes, marks, restart, present in records:
+        words += [(q & 0xFFFF) << 16 | i & 0xFFFF for i, q in lanes]
+        words.append(marks << 4 | int(restart) << 1 | int(present))
+    for cav_engines in (1, 2, 4):
+        for results in cavity_results(records, cav_engines):
+            words += [len(results)] + results
+    return words
+
+
 # bunch scenario
 
 def reference_phasor(rng):
@@ -369,6 +438,7 @@ def build_all():
         "loop_vectors.memh": flatten(loop_records(rng)),
         "segment_vectors.memh": flatten(segment_records(rng)),
         "bunch_vectors.memh": bunch_words(rng),
+        "cavity_vectors.memh": cavity_words(rng),
     }
 
 

@@ -67,6 +67,32 @@ def check_segments(words):
         assert record[10:12] == [0, 0]
 
 
+def parse_cavity(words):
+    count = words[0]
+    records = []
+    for base in range(1, 1 + 5 * count, 5):
+        flags = words[base + 4]
+        lanes = [(model.wrap(w, 16), model.wrap(w >> 16, 16)) for w in words[base:base + 4]]
+        records.append((lanes, flags >> 4 & 0xF, bool(flags >> 1 & 1), bool(flags & 1)))
+    results = {}
+    position = 1 + 5 * count
+    for cav_engines in (1, 2, 4):
+        results[cav_engines] = []
+        for _ in range(model.GROUPS):
+            length = words[position]
+            results[cav_engines].append(words[position + 1:position + 1 + length])
+            position += 1 + length
+    assert position == len(words)
+    return records, results
+
+
+def check_cavity(words):
+    records, results = parse_cavity(words)
+    for cav_engines, expected in results.items():
+        assert make_vectors.cavity_results(records, cav_engines) == expected, \
+            f"cavity results with {cav_engines} engines"
+
+
 class Cordic(unittest.TestCase):
     def test_angle_table(self):
         angles = [round(2 ** 20 * math.atan(2.0 ** -i) / (2 * math.pi)) for i in range(16)]
@@ -344,6 +370,30 @@ class Cavity(unittest.TestCase):
                 self.assertEqual(outputs[visible[group] - 1].status["CAVITY"][group], 0)
                 self.assertEqual(outputs[visible[group]].status["CAVITY"][group], word)
 
+    def test_markers_restart_the_sum(self):
+        core = Llrf(1)
+        values = [(1000 + 37 * k, 500 - 11 * k) for k in range(26)]
+        marks = (5, 11, 18, 22)
+        samples = {}
+        for k, (i, q) in enumerate(values):
+            samples[k] = [None, Sample(i, q, k in marks, k == 0), None, None, None]
+        outputs = run(core, 60, samples=samples)
+        seen = []
+        for pins in outputs:
+            word = pins.status["CAVITY"][0]
+            if word and (not seen or seen[-1] != word):
+                seen.append(word)
+
+        # markers on samples 2, 3, 4 and 1 of a sum drop 1, 2, 3 and 0 samples
+        expected = []
+        for first in (0, 5, 11, 18, 22):
+            sum_i = sum(values[k][0] for k in range(first, first + 4))
+            sum_q = sum(values[k][1] for k in range(first, first + 4))
+            phase, magnitude = model.cordic(sum_i, sum_q)
+            expected.append(magnitude >> 2 << 16 | phase)
+        self.assertEqual(seen, expected)
+        self.assertEqual(outputs[59].status["CAVITY"][1:], (0, 0, 0))
+
     def test_round_robin(self):
         core = Llrf(1)
         sample = Sample(1000, 1000, False, False)
@@ -381,11 +431,13 @@ class Vectors(unittest.TestCase):
         check_cordic(self.generated["cordic_vectors.memh"])
         check_loop(self.generated["loop_vectors.memh"])
         check_segments(self.generated["segment_vectors.memh"])
+        check_cavity(self.generated["cavity_vectors.memh"])
 
     def test_corrupted_records_are_detected(self):
         for name, check, position in (("cordic_vectors.memh", check_cordic, 5 * 7 + 4),
                                       ("loop_vectors.memh", check_loop, 9 * 30 + 8),
-                                      ("segment_vectors.memh", check_segments, 12 * 3 + 8)):
+                                      ("segment_vectors.memh", check_segments, 12 * 3 + 8),
+                                      ("cavity_vectors.memh", check_cavity, 5 * 40 + 2)):
             words = list(self.generated[name])
             words[position] ^= 1
             with self.assertRaises(AssertionError, msg=name):
@@ -404,6 +456,23 @@ class Vectors(unittest.TestCase):
         self.assertTrue(all(b - a >= 48 for a, b in zip(closing, closing[1:])))
         empty = [w >> 24 & 1 for w in bunch[len(bunch) - 4 * count + 2::4]]
         self.assertIn(1, empty)
+
+        # with sums of four, every lane has a marker on its restart sample and on each
+        # position of a sum
+        records, _ = parse_cavity(self.generated["cavity_vectors.memh"])
+        for group in range(model.GROUPS):
+            count = 0
+            positions = set()
+            for lanes, marks, restart, present in records:
+                if not present:
+                    continue
+                marked = bool(marks >> group & 1)
+                if count == 4:
+                    count = 0
+                if marked:
+                    positions.add(0 if restart else count + 1)
+                count = 1 if restart or marked else count + 1
+            self.assertEqual(positions, {0, 1, 2, 3, 4}, group)
 
 
 if __name__ == "__main__":

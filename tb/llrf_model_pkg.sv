@@ -11,7 +11,7 @@ package llrf_model_pkg;
 
   typedef struct packed {
     logic        valid;
-    logic        mark;
+    logic [4:0]  mark;
     logic        restart;
     logic [79:0] i;
     logic [79:0] q;
@@ -523,7 +523,7 @@ package llrf_model_pkg;
       if (sr.valid) begin
         x = sr.i[15:0];
         y = sr.q[15:0];
-        if (sr.mark) begin
+        if (sr.mark[0]) begin
           logic [8:0] control;
           // the gate takes BEAM_CTRL in cycle 2, with a write performed in the sample's own cycle
           control = (op_valid && op_addr == 16'h0004) ? op_data[8:0] : r.beam_ctrl;
@@ -619,7 +619,8 @@ package llrf_model_pkg;
         for (int k = 0; k < 4; k++) begin
           logic [23:0] sum_i, sum_q;
           logic [2:0] count;
-          if (sr.restart || cav.count[k] == 0) begin
+          // a marked sample starts a new sum and drops the unfinished one
+          if (sr.restart || sr.mark[k+1] || cav.count[k] == 0) begin
             sum_i = widen(sr.i[16*(k+1)+:16]);
             sum_q = widen(sr.q[16*(k+1)+:16]);
             count = 1;

@@ -158,8 +158,8 @@ module llrf_tb;
   bit          rx_first[READINGS] = '{default: 1};
   logic [79:0] cap_i[READINGS] = '{default: '0};
   logic [79:0] cap_q[READINGS] = '{default: '0};
-  logic        cap_mark_r[READINGS] = '{default: 0};
-  logic        cap_mark_f[READINGS] = '{default: 0};
+  logic [4:0]  cap_mark_r[READINGS] = '{default: '0};
+  logic [4:0]  cap_mark_f[READINGS] = '{default: '0};
   int          rx_rises_since_release = 0;
   logic [2:0]  variant_fork = '0;
 
@@ -248,7 +248,7 @@ module llrf_tb;
       fifo_words.push_back(entry);
     end
     if (written[0] && measuring) offered++;
-    if (written[0] && word[0].mark) begin
+    if (written[0] && word[0].mark[0]) begin
       mark_written_at = $realtime;
       -> mark_written;
     end
@@ -257,7 +257,7 @@ module llrf_tb;
       if (!cap_en(v)) rx_first[v] = 1;
       rx_have[v] = cap_en(v);
       cap_i[v] = cap_en(v) ? rx_iq : '0;
-      cap_mark_r[v] = cap_en(v) ? rx_mark[0] : 1'b0;
+      cap_mark_r[v] = cap_en(v) ? rx_mark : '0;
     end
     rxr_q2 = rxr_q1;
     rxr_q1 = rst_rx_n;
@@ -269,7 +269,7 @@ module llrf_tb;
   function automatic void rx_fall();
     for (int v = 0; v < READINGS; v++) begin
       cap_q[v] = cap_en(v) ? rx_iq : '0;
-      cap_mark_f[v] = cap_en(v) ? rx_mark[0] : 1'b0;
+      cap_mark_f[v] = cap_en(v) ? rx_mark : '0;
     end
   endfunction
 
@@ -294,8 +294,8 @@ module llrf_tb;
       rx_have[v] = 0;
       cap_i[v] = '0;
       cap_q[v] = '0;
-      cap_mark_r[v] = 0;
-      cap_mark_f[v] = 0;
+      cap_mark_r[v] = '0;
+      cap_mark_f[v] = '0;
     end
   end
 
@@ -340,13 +340,46 @@ module llrf_tb;
   endfunction
 
 
+  // cavity markers: one sample in sixteen at random, or a sweep in which each lane's gap steps
+  // through 5 to 8 samples, so that its markers meet the 2nd, 3rd, 4th and 1st sample of a sum.
+  // The random ones pause for 2.5 us after a core release, so that a sum that starts on the wrong
+  // sample after it is not realigned before the cavity results are read.
+  bit cavity_mark_sweep = 0;
+  bit cavity_mark_release = 0;
+  int cavity_mark_countdown[4] = '{default: 0};
+  int cavity_mark_gaps[4] = '{default: 0};
+
+  function automatic void drive_cavity_marks();
+    bit marked;
+    for (int lane = 1; lane < 5; lane++) begin
+      if (cavity_mark_sweep) begin
+        marked = cavity_mark_countdown[lane-1] == 0;
+        if (marked) begin
+          cavity_mark_countdown[lane-1] = 4 + cavity_mark_gaps[lane-1] % 4;
+          cavity_mark_gaps[lane-1]++;
+        end else cavity_mark_countdown[lane-1]--;
+      end else marked = $realtime - core_rise_time > 2500.0 && rand32() % 16 == 0;
+      // the first sample after a receive release, on either reading of its capture edge
+      if (cavity_mark_release && rx_rises_since_release >= 1 && rx_rises_since_release <= 2) marked = 1;
+      if (cavity_mark_release && rx_rises_since_release == 2 && lane == 4) cavity_mark_release = 0;
+      if (marked) begin
+        case (rand32() % 3)
+          0: drive_mark_r[lane] = 1;
+          1: drive_mark_f[lane] = 1;
+          default: begin drive_mark_r[lane] = 1; drive_mark_f[lane] = 1; end
+        endcase
+      end
+    end
+  endfunction
+
   function automatic void make_sample();
     logic mark;
     logic [15:0] beam_i, beam_q;
     real angle;
     int  slot;
-    drive_mark_r = 5'(rand32()) & 5'b11110;
-    drive_mark_f = 5'(rand32()) & 5'b11110;
+    drive_mark_r = '0;
+    drive_mark_f = '0;
+    drive_cavity_marks();
     if (playback) begin
       int base, s_count, m_count;
       s_count = bunch_words[1];
@@ -538,6 +571,9 @@ module llrf_tb;
   longint    line0_cycle = -1000;
   bit        line1_offsets[int];
   int        mark_pairs = 0;
+  // cavity markers met in a sum of four, by lane and position (0 for the restart sample)
+  int        cavity_mark_hits[4][5] = '{default: '{default: 0}};
+  int        reference_bunches[4] = '{default: 0};
   bit        log_row_reads = 0;
   row_read_t row_read_log[$];
 
@@ -556,6 +592,8 @@ module llrf_tb;
     int          slack;
     bit          timed;
     bit          exact;
+    // a write that a test knows to be performed (1) or not (0) though hresetn cuts it off, else -1
+    int          outcome;
     int          id;
   } xfer_t;
   xfer_t xfers[$];
@@ -643,7 +681,14 @@ module llrf_tb;
     if (pulse_now != 0) pulses_seen++;
     if (pulse_now[0]) line0_cycle = cyc;
     if (pulse_now[1] && cyc - line0_cycle <= 40) line1_offsets[int'(cyc - line0_cycle)] = 1;
-    if (sr_prev[0].valid && sr_prev[0].mark && sr_now[0].valid) mark_pairs++;
+    if (sr_prev[0].valid && sr_prev[0].mark[0] && sr_now[0].valid) mark_pairs++;
+
+    if (!in_reset && hyps.size() > 0 && hyps[0].span() == 4) begin
+      sample_t word;
+      word = sr_prev[hyps[0].variant];
+      for (int k = 0; k < 4; k++)
+        if (word.valid && word.mark[k+1]) cavity_mark_hits[k][word.restart ? 0 : int'(hyps[0].cav.count[k]) + 1]++;
+    end
 
     // model step
     foreach (hyps[k]) begin
@@ -736,19 +781,20 @@ module llrf_tb;
     foreach (hyps[k]) begin
       x = hyps[k].next_xfer;
       // a request cut off by hresetn was either never passed to the core, or is performed within its window
+      while (x < xfers.size() && (xfers[x].outcome == 0 || (xfers[x].closed && xfers[x].may_drop && !xfers[x].write))) begin
+        x++;
+        hyps[k].move_to(x);
+      end
       if (x < xfers.size() && xfers[x].closed && xfers[x].may_drop) begin
-        if (!xfers[x].write) begin
-          x++;
-          hyps[k].move_to(x);
-        end else begin
-          if (hyps[k].committed != x) begin
+        if (hyps[k].committed != x) begin
+          if (xfers[x].outcome != 1) begin
             copy_model = hyps[k].copy();
             copy_model.move_to(x + 1);
             extra.push_back(copy_model);
-            hyps[k].committed = x;
           end
-          if (cyc > xfers[x].pmax) continue;
+          hyps[k].committed = x;
         end
+        if (cyc > xfers[x].pmax) continue;
       end
       kept.push_back(hyps[k]);
       if (x >= xfers.size() || in_reset || cyc < xfers[x].pmin) continue;
@@ -860,9 +906,12 @@ module llrf_tb;
     track_latency();
   endfunction
 
+  // the case a test is in, for the pin reports
+  string pins_note = "";
+
   function automatic void report_pins(input core_model h);
     string state;
-    state = in_reset ? ", core in reset" : "";
+    state = {in_reset ? ", core in reset" : "", pins_note};
     if (errors == 0) begin
       foreach (recent_notes[k])
         $display("  bunch t1 %0d slot %0d empty %0d phase %h offset %h reference %h error %h term %h (was %h)",
@@ -906,6 +955,7 @@ module llrf_tb;
       recent_notes.push_back(h.notes[k]);
       if (recent_notes.size() > 4) void'(recent_notes.pop_front());
     end
+    foreach (h.notes[k]) if (cavity_mark_sweep && !h.notes[k].empty) reference_bunches[h.r.ref_group]++;
     foreach (h.notes[k]) begin
       if (!h.notes[k].empty && h.notes[k].term != h.notes[k].term_before)
         latency_watch.push_back('{t1: longint'(h.notes[k].t1), term: h.notes[k].term});
@@ -1132,6 +1182,7 @@ module llrf_tb;
     x.timed = !test_mode;
     // launched at H1 unless a request cut off by hresetn or a core reset is still in the way
     x.exact = x.timed && rst_core_n && !in_reset && x.take_edge - core_rise_edges > 10 && cyc > cut_until;
+    x.outcome = -1;
     x.id = req.id;
     bus_xfer[req.id] = xfers.size();
     xfers.push_back(x);
@@ -1248,8 +1299,8 @@ module llrf_tb;
     foreach (hyps[k]) begin
       core_model h;
       h = hyps[k];
-      while (h.next_xfer < x && xfers[h.next_xfer].closed && xfers[h.next_xfer].may_drop
-             && !xfers[h.next_xfer].write)
+      while (h.next_xfer < x && (xfers[h.next_xfer].outcome == 0 || (xfers[h.next_xfer].closed
+             && xfers[h.next_xfer].may_drop && !xfers[h.next_xfer].write)))
         h.move_to(h.next_xfer + 1);
       if (!error) begin
         if (xfers[x].write) begin
@@ -1508,12 +1559,64 @@ module llrf_tb;
     end
     $display("reference: %0d of %0d segment records agree", checked, count);
 
+    for (int k = 0; k < 16384; k++) vector_words[k] = 'x;
+    $readmemh("tests/cases/cavity_vectors.memh", vector_words);
+    count = vector_count("cavity_vectors.memh", 5);
+    if (count > 0) check_cavity_vectors(count);
+
     for (int k = 0; k < 8192; k++) bunch_words[k] = 'x;
     $readmemh("tests/cases/bunch_vectors.memh", bunch_words);
     if (bunch_words[0] === 32'bx || bunch_words[0] == 0 || bunch_words[1] == 0 || bunch_words[2] == 0)
       fail("bunch_vectors.memh is missing or empty");
     else check_scenario_model();
   endtask
+
+  // cavity sums through the model alone, each group's results in the order they are made
+  function automatic void check_cavity_vectors(input int count);
+    int base, checked, total, made_count;
+    logic [31:0] made[4][$];
+    core_model m;
+    sample_t word;
+    base = 1 + 5 * count;
+    checked = 0;
+    total = 0;
+    for (int engines = 1; engines <= 4; engines *= 2) begin
+      m = new(engines);
+      for (int g = 0; g < 4; g++) made[g].delete();
+      for (int n = 0; n < count + 40; n++) begin
+        word = '0;
+        if (n < count) begin
+          word.valid = vector_words[5 * n + 5][0];
+          word.restart = vector_words[5 * n + 5][1];
+          word.mark[4:1] = vector_words[5 * n + 5][7:4];
+          for (int lane = 1; lane < 5; lane++) begin
+            word.i[16*lane+:16] = vector_words[5 * n + lane][15:0];
+            word.q[16*lane+:16] = vector_words[5 * n + lane][31:16];
+          end
+        end
+        for (int e = 0; e < engines; e++)
+          if (m.cav.valid[e][CAV_DELAY-1]) made[m.cav.group[e][CAV_DELAY-1]].push_back(m.cav.result[e][CAV_DELAY-1]);
+        m.eval(word, 0);
+      end
+      if (m.problem != "") fail({"cavity vectors: ", m.problem});
+      for (int g = 0; g < 4; g++) begin
+        made_count = int'(vector_words[base]);
+        total += made_count;
+        if (vector_words[base] === 32'bx || made[g].size() != made_count)
+          fail($sformatf("cavity vectors, %0d engines, group %0d: %0d results, file %0d", engines, g,
+                         made[g].size(), made_count));
+        else
+          for (int k = 0; k < made_count; k++) begin
+            if (made[g][k] != vector_words[base + 1 + k])
+              fail($sformatf("cavity vectors, %0d engines, group %0d result %0d: %h, file %h", engines, g, k,
+                             made[g][k], vector_words[base + 1 + k]));
+            else checked++;
+          end
+        base += 1 + made_count;
+      end
+    end
+    $display("reference: %0d of %0d cavity results agree", checked, total);
+  endfunction
 
   // the bunch scenario through the model alone, with samples at 64 MHz
 
@@ -1564,7 +1667,7 @@ module llrf_tb;
         word = '0;
         word.valid = 1;
         word.restart = sample == 0;
-        word.mark = bunch_words[base + 2*sample + 1][0];
+        word.mark[0] = bunch_words[base + 2*sample + 1][0];
         word.i[15:0] = bunch_words[base + 2*sample][15:0];
         word.q[15:0] = bunch_words[base + 2*sample][31:16];
         for (int lane = 1; lane < 5; lane++) begin
@@ -1896,12 +1999,31 @@ module llrf_tb;
     start_group(3, 40);
     wait_ns(rand_range(400, 1200) + 0.37);
 
-    // receive reset alone, the first sample after it marked
+    // receive reset alone, the first sample after it marked on every lane
     mark_after_release = 1;
     rst_rx_n = 0;
     #100.37;
+    cavity_mark_release = 1;
     rst_rx_n = 1;
     status_reads(6);
+
+    // cavity markers on every position of a sum, with each group the loop reference for two turns,
+    // then on the restart sample again
+    cavity_mark_sweep = 1;
+    for (int g = 0; g < 4; g++) begin
+      set_register(16'h000C, 32'(g));
+      repeat (2) begin
+        wait_turn();
+        for (int k = 0; k < 4; k++) bus_read(16'h0030 + 16'(4 * k), value);
+      end
+    end
+    rst_rx_n = 0;
+    #100.37;
+    cavity_mark_release = 1;
+    rst_rx_n = 1;
+    for (int k = 0; k < 4; k++) bus_read(16'h0030 + 16'(4 * k), value);
+    cavity_mark_sweep = 0;
+    check_cavity_marks();
 
     // timing reset alone, an event in each of the first three cycles after it
     for (int k = 0; k < 3; k++) begin
@@ -1981,6 +2103,22 @@ module llrf_tb;
     keep_running = 0;
     event_traffic = 0;
   endtask
+
+  function automatic void check_cavity_marks();
+    string positions;
+    for (int k = 0; k < 4; k++) begin
+      positions = "";
+      for (int p = 0; p < 5; p++) begin
+        positions = {positions, $sformatf(" %0d", cavity_mark_hits[k][p])};
+        if (cavity_mark_hits[k][p] == 0)
+          fail($sformatf("no cavity marker on lane %0d %s", k + 1,
+                         p == 0 ? string'("on the restart sample") : $sformatf("on sample %0d of a sum", p)));
+      end
+      $display("%s: lane %0d markers on the restart sample and on samples 1 to 4 of a sum:%s, %0d bunches with group %0d the reference",
+               test_name, k + 1, positions, reference_bunches[k], k);
+      if (reference_bunches[k] == 0) fail($sformatf("no bunch with group %0d the reference under cavity markers", k));
+    end
+  endfunction
 
   task automatic run_shift_mode();
     logic [31:0] value;
@@ -2633,6 +2771,7 @@ module llrf_tb;
     bus_wait(id);
     if (bus_error[id] || bus_aborted[id] || bus_rdata[id] != 32'h77) fail("read in the first cycle after hresetn wrong");
     bus_reset_sweep();
+    bus_reset_waiting();
     bus_read(16'h0000, value);
     if (value != 32'h4C4C_5246) fail("ID");
   endtask
@@ -2723,6 +2862,77 @@ module llrf_tb;
     $display("ahb: hresetn fell at %0d phases from H1-40 to H1+20 ns: write not taken %0d times, performed whole %0d times",
              trials, lost, whole);
     if (trials < 61) fail("hresetn sweep cut short");
+  endtask
+
+  // A read b is launched at E1 and cut off by hresetn, and a write c of HARMONIC, taken at E4 in the
+  // first cycle after the release, waits for b from its H1 at E5. b's C1 lies delta after E1, so its
+  // acknowledge at C7 comes 8 - delta ns before E5, or after E5 when delta is over 8. hresetn falls
+  // again between E6 and E7, or one edge earlier or later. c takes its address and data at the
+  // second hclk edge after the first one that follows b's acknowledge and is launched at the next,
+  // so it is performed only when that edge samples hresetn high, which is E7 with the fall after it.
+  task automatic bus_reset_waiting();
+    real deltas[6] = '{0.25, 2.75, 5.25, 7.75, 9.25, 11.75};
+    logic [31:0] old_value, seen;
+    longint c1;
+    realtime launch;
+    int read_id, write_id, performed, kept;
+    bit expected;
+    performed = 0;
+    kept = 0;
+    bus_write(16'h0020, 32'h0123_4567);
+    bus_write(16'h0948, rand32());
+    foreach (deltas[d]) begin
+      for (int shift = -1; shift <= 1; shift++) begin
+        string fall, side, timing;
+        if (shift < 0) fall = "falling before";
+        else if (shift == 0) fall = "sampled low from";
+        else fall = "falling after";
+        side = (deltas[d] < 8.0) ? "before" : "after";
+        timing = $sformatf("hresetn %s E7, b acknowledged %.2f ns %s E5", fall,
+                           deltas[d] < 8.0 ? 8.0 - deltas[d] : deltas[d] - 8.0, side);
+        pins_note = {", ", timing};
+        old_value = {8'(16 + 8 * d + shift), 8'(rand32()), 8'(rand32()), 8'(rand32())};
+        bus_write(16'h001C, old_value);
+        c1 = earliest_c1(deltas[d]);
+        launch = edge_at(c1) - deltas[d];
+        place_transfer(0, 16'h0948, 0, c1, deltas[d], read_id);
+        #(launch + 1.0 - $realtime);
+        hresetn = 0;
+
+        // c in the first cycle after the release
+        @(posedge hclk);
+        #2;
+        bus_issue(1, 16'h001C, 32'h2E03_0201, write_id);
+        hresetn_release = 1;
+        while (!bus_xfer.exists(write_id)) @(posedge hclk);
+        expected = shift == 1 && deltas[d] < 8.0;
+        if (bus_xfer[write_id] >= 0) xfers[bus_xfer[write_id]].outcome = expected;
+
+        // second fall, sampled at two edges
+        repeat (2 + shift) @(posedge hclk);
+        #2;
+        hresetn = 0;
+        @(posedge hclk);
+        #2;
+        hresetn_release = 1;
+        while (!hresetn) @(posedge hclk);
+        bus_read(16'h001C, seen);
+
+        if (bus_xfer[read_id] < 0 || xfers[bus_xfer[read_id]].pmin - 2 != c1 || bus_xfer[write_id] < 0
+            || xfers[bus_xfer[write_id]].take_edge != xfers[bus_xfer[read_id]].take_edge + 4)
+          fail($sformatf("bench: %s, not placed as meant", timing));
+        if (!bus_aborted[read_id] || !bus_aborted[write_id])
+          fail($sformatf("%s: a response before the release", timing));
+        if (seen != (expected ? 32'h2E03_0201 : old_value))
+          fail($sformatf("%s: HARMONIC reads %h, expected %h (write %s)", timing, seen,
+                         expected ? 32'h2E03_0201 : old_value, expected ? string'("taken at E7") : string'("dropped")));
+        if (seen == 32'h2E03_0201) performed++;
+        else kept++;
+      end
+    end
+    pins_note = "";
+    $display("ahb: write waiting behind a read cut off by hresetn, hresetn falling again around E7 at %0d phases: performed %0d times, dropped %0d times",
+             $size(deltas), performed, kept);
   endtask
 
   // transfers placed against clk_core
