@@ -2,11 +2,11 @@
 llrf integration notes
 ======================
 
-.. |layout| replace:: twelfth layout
+.. |layout| replace:: fourteenth layout
 
 ``llrf`` is delivered to the chip as a hard macro. It is one flat sky130hd block with seven SRAM macros inside, timed in the ``func`` mode at ss_100C_1v60 with a ``clk_core`` period of 12.0 ns and closed on hold at ff_n40C_1v95. Its function, ports and registers are given in the Kefalonia-LLRF block plan and in the llrf interface.
 
-Requirements in these notes hold for every layout of the block. Figures measured on a layout are those of the |layout| (commit ce5a8cd, RTL 78dae99), and every table that holds such figures names that run. They come from ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean checkout of ce5a8cd with an empty build folder, which ran every stage without a stop. The run that made each figure is named with it: the signoff command (``signoff run signoff/llrf.toml``), the project's skew report on the final layout with the sign-off's parasitics, or the flow's own stage report.
+Requirements in these notes hold for every layout of the block. Figures measured on a layout are those of the |layout| (commit 07b2f53, RTL 2f8326b, flow 96b5342), and every table that holds such figures names that run. They come from ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean checkout of 07b2f53 with an empty build folder, which ran every stage without a stop. The run that made each figure is named with it: the signoff command (``signoff run signoff/llrf.toml``), the project's skew report on the final layout with the sign-off's parasitics, or the flow's own stage report.
 
 Outline
 =======
@@ -38,7 +38,7 @@ The |layout| keeps this outline, and the pin and supply pin positions in these n
 Pin map
 -------
 
-Each edge carries one interface, placed between the macros of that edge and spread evenly with the interface clock in the middle. The pins are snapped to the tracks of their layer, so the pitch alternates between two track multiples. Positions are pin centres, along the edge from the south (west and east edges) or from the west (north and south edges), taken from the final layout. The east pins are centred at x = 2,844.90 um. The LEF abstract holds every coordinate. The west and east pins of the |layout| lie up to 3.40 um from their places on the tenth layout, because each of those interfaces is spread between the SRAMs of its edge and the SRAMs moved. The north and south pins did not move.
+Each edge carries one interface, placed between the macros of that edge and spread evenly with the interface clock in the middle. The pins are snapped to the tracks of their layer, so the pitch alternates between two track multiples. Positions are pin centres, along the edge from the south (west and east edges) or from the west (north and south edges), taken from the final layout. The east pins are centred at x = 2,844.90 um. The LEF abstract holds every coordinate. Every pin of the |layout| is where it was on the twelfth layout (release 1.3). Against the tenth layout (release 1.2), the west and east pins lie up to 3.40 um from their places, because each of those interfaces is spread between the SRAMs of its edge and the SRAMs moved, and the north and south pins did not move.
 
 .. list-table:: Pin map, |layout|
    :header-rows: 1
@@ -74,7 +74,7 @@ Each edge carries one interface, placed between the macros of that edge and spre
      - 7.36 and 7.82
      - from the west, ``scan_in[0]`` to ``[15]``, ``scan_en``, ``test_mode``, ``clk_core``, ``rst_core_n``, ``scan_out[0]`` to ``[15]``
 
-Within a lane or a group the bits run in ascending order. ``rx_mark[1]`` to ``rx_mark[4]`` and ``ahb_htrans[0]`` have pins but are not read (llrf interface, Ports and AHB-Lite).
+Within a lane or a group the bits run in ascending order. ``ahb_htrans[0]`` has a pin but is not read (llrf interface, AHB-Lite).
 
 Power
 =====
@@ -102,7 +102,7 @@ The met5 straps are 3.2 um wide and run the full width of the die. Each net has 
 Static drop
 -----------
 
-The static drop on each rail must stay within 3% of the supply. The signoff command analyses the drop with every supply pin of the block held at the ideal supply, so all 124 ``VDD`` and 126 ``VSS`` pins on both edges are the feed points that its figures assume. The signoff configuration names no other sources. The analysis runs at tt_025C_1v80 in ``func`` with the power of the bench workload at the clock periods of the limits, 106.4 mW in all. Of this, 53.9 mW is the seven SRAMs, counted as their Liberty power plus the 5 mW for each macro that the sign-off adds, so the power, the currents and the drop are estimates. A feed from one edge alone has not been analysed.
+The static drop on each rail must stay within 3% of the supply. The signoff command analyses the drop with every supply pin of the block held at the ideal supply, so all 124 ``VDD`` and 126 ``VSS`` pins on both edges are the feed points that its figures assume. The signoff configuration names no other sources. The analysis runs at tt_025C_1v80 in ``func`` with the power of the bench workload at the clock periods of the limits, 105.3 mW in all. Of this, 53.9 mW is the seven SRAMs, counted as their Liberty power plus the 5 mW for each macro that the sign-off adds, so the power, the currents and the drop are estimates. A feed from one edge alone has not been analysed.
 
 The chip grid takes what the block leaves of the 3% (54 mV at 1.80 V) up to the feed points. The rail currents are the sums of the currents through the feed-pin segments in the current file of the same analysis.
 
@@ -116,19 +116,19 @@ The chip grid takes what the block leaves of the 3% (54 mV at 1.80 V) up to the 
      - Share of the 3% used by the block
      - Left for the chip grid
    * - ``VDD``
-     - 32.44 / 26.69 / 59.13
-     - 3.38
-     - 3.13 mV at ``u_tables.u_integrator_ram.u_sram`` (849.79, 270.35)
+     - 32.09 / 26.39 / 58.48
+     - 3.37
+     - 3.12 mV at ``u_tables.u_integrator_ram.u_sram`` (849.79, 270.35)
      - 0.17%
      - 2.83% (50.9 mV)
    * - ``VSS``
-     - 32.52 / 26.61 / 59.13
-     - 3.76
-     - 2.70 mV at the clock buffer ``clk_core_outer_tap_1`` (1,205.20, 772.48)
+     - 32.17 / 26.31 / 58.48
+     - 3.75
+     - 2.68 mV at ``u_tables.u_integrator_ram.u_sram`` (849.79, 270.35)
      - 0.15%
      - 2.85% (51.3 mV)
 
-Rail currents at the ss and ff corners and in ``shift`` are not available. Current density in the grid is not judged by the sign-off. The project's own check ``make current-density`` (flow/current_density.tcl) holds every segment of the sign-off's drop analysis to the kit's DC limits. On the |layout| it judged all 590,236 segments and found none over its limit. The worst is a via4 of two cuts on ``VSS`` at (2,833.67, 214.88), in the ring of ``u_tables.u_bp_ram_3.u_sram``, with 3.607 mA against 4.98 mA (0.724 of its limit). The worst met4, met5 and met1 segments are at 0.249, 0.115 and 0.040 of their limits.
+Rail currents at the ss and ff corners and in ``shift`` are not available. Current density in the grid is not judged by the sign-off. The project's own check ``make current-density`` (flow/current_density.tcl) holds every segment of the sign-off's drop analysis to the kit's DC limits. On the |layout| it judged all 589,664 segments and found none over its limit. The worst is a via4 of two cuts on ``VSS`` at (2,833.67, 214.88), in the ring of ``u_tables.u_bp_ram_3.u_sram``, with 3.600 mA against 4.98 mA (0.723 of its limit). The worst met4, met5 and met1 segments are at 0.248, 0.115 and 0.041 of their limits.
 
 Clocks
 ======
@@ -176,36 +176,36 @@ The insertion delay is the latest clock arrival at the register clock pins of th
      - Run
    * - ``clk_core``
      - (1,253.73, 1.00)
-     - 2.996, earliest 2.391, skew 0.605
-     - 1.128, earliest 0.881, skew 0.246
+     - 3.026, earliest 2.483, skew 0.544
+     - 1.138, earliest 0.889, skew 0.249
      - 3.5, skew 0.7
      - skew report
    * - ``clk_rx``
      - (1.00, 855.10)
-     - 2.679 at the capture flops, earliest 2.452
-     - 1.011, earliest 0.932
+     - 2.562 at the capture flops, earliest 2.401
+     - 0.956, earliest 0.892
      - 3.0
      - skew report
    * - ``clk_tx``
      - (2,844.90, 865.30)
-     - ``clk_core`` at the inverter input 2.922
-     - 1.102
+     - ``clk_core`` at the inverter input 2.956
+     - 1.114
      -
      - skew report
    * - ``hclk``
      - (935.41, 1,728.04)
-     - 1.401, earliest 1.322
-     - 0.564, earliest 0.522
+     - 1.395, earliest 1.334
+     - 0.555, earliest 0.526
      -
      - flow stage report
    * - ``clk_tmg``
      - (1,345.27, 1,728.04)
-     - 1.014, earliest 1.007
-     - 0.392, earliest 0.388
+     - 1.033, earliest 1.030
+     - 0.399, earliest 0.397
      -
      - flow stage report
 
-The ``clk_core`` insertion and skew are within their budgets at both corners. The latest pin of that tree is a sequencer word register at ss (``g_group[3].u_sequencer.g_word[2].word_value[27]``) and a combiner register at ff (``u_combiner.g_group[2].amp_delayed[5]``). The earliest is the same SRAM read capture register at both corners (``u_tables.breakpoint_3_read_data[31]``). The SRAM clock pins are not the latest pins of the tree, because the ECO stage takes out balance buffers in front of the SRAM clock pins that are late on the sign-off's extraction of the routed database (10 of 18 on the |layout|).
+The ``clk_core`` insertion and skew are within their budgets at both corners. The latest pin of that tree is the same combiner register at both corners (``u_combiner.g_group[3].program_term[11]``), and the earliest the same sequencer word register (``g_group[0].u_sequencer.g_word[1].word_value[18]``). The SRAM clock pins are not the latest pins of the tree, because the ECO stage takes out balance buffers in front of the SRAM clock pins that are late on the sign-off's extraction of the routed database (7 of 16 on the |layout|).
 
 Forwarded transmit clock
 ------------------------
@@ -232,26 +232,26 @@ The block's constraints write the window at 64 MHz as an input delay against bot
      - ff_n40C_1v95
      - Budget
    * - centre of the data window at the capture flops, against the clock (ns)
-     - -0.164 to +0.190
-     - -0.157 to -0.041
+     - -0.048 to +0.212
+     - -0.103 to -0.018
      - centred in ±2.4
    * - spread of the centres, worst lane (ns)
-     - 0.265 (lane 4)
-     - 0.089 (lane 4)
+     - 0.244 (lane 1)
+     - 0.078 (lanes 2 and 4)
      - 0.5
    * - spread of the centres, all five lanes (ns)
-     - 0.355
-     - 0.116
+     - 0.259
+     - 0.085
      - 1.0
 
-No receive path fails setup or hold at any corner in the signoff command on the |layout|.
+The centres are those of all 170 capture flops, one at each edge for each of the 85 receive bits. No receive path fails setup or hold at any corner in the signoff command on the |layout|.
 
 Transmit lanes
 --------------
 
 Every ``tx_amp``, ``tx_phase`` and ``tx_valid`` bit is valid at the pins from 4.2 ns before to 4.2 ns after each rising ``clk_tx`` edge at the ``clk_tx`` pin, at both corners. The block's constraints write this as an output delay against ``clk_tx`` of 4.2 ns maximum and -4.2 ns minimum. All bits of a lane change together, and only just after a rising ``clk_core`` edge, also when ``rst_core_n`` falls (llrf interface, Where requests meet).
 
-The transmit outputs must be timed one corner at a time. A session that loads several corners at once gives ``clk_tx`` its slow latency at the fast corner too, and then shows misses on the transmit outputs that a single corner does not. The flow's stage report on the final database, which loads both corners, shows -1.199 ns of setup at ss on all 132 outputs of the |layout| for this reason. Its hold at ff is met there (+0.282 ns).
+The transmit outputs must be timed one corner at a time. A session that loads several corners at once gives ``clk_tx`` its slow latency at the fast corner too, and then shows misses on the transmit outputs that a single corner does not. The flow's stage report on the final database, which loads both corners, shows -1.222 ns of setup at ss on all 132 outputs of the |layout| for this reason. Its hold at ff is met there (+0.266 ns).
 
 .. list-table:: Transmit lanes, |layout|
    :header-rows: 1
@@ -262,27 +262,27 @@ The transmit outputs must be timed one corner at a time. A session that loads se
      - Budget
      - Run
    * - clock spread over the 33 flops of a lane, worst lane (ns)
-     - 0.014
-     - 0.007
+     - 0.016
+     - 0.008
      - 0.6
      - skew report
    * - flop to inverter input, worst lane (ns)
-     - 0.016
-     - 0.008
+     - 0.018
+     - 0.009
      - 0.3
      - skew report
    * - setup slack at the pins, worst output (ns)
-     - 0.414 (``tx_amp[1]``)
-     - 1.126 (``tx_phase[33]``)
+     - 0.402 (``tx_amp[1]``)
+     - 1.125 (``tx_amp[1]``)
      - 0
      - signoff command
    * - hold slack at the pins, worst output (ns)
-     - 2.495 (``tx_amp[23]``)
-     - 1.958 (``tx_amp[23]``)
+     - 2.498 (``tx_phase[57]``)
+     - 1.957 (``tx_amp[23]``)
      - 0
      - signoff command
 
-Both slacks are the worst over the 132 transmit outputs, taken from the signoff command's slack of every timed endpoint. The worst output hold of the whole block is on the AHB-Lite read data (+0.212 ns at ff, on ``ahb_hrdata[27]``).
+Both slacks are the worst over the 132 transmit outputs, taken from the signoff command's slack of every timed endpoint. The worst output hold of the whole block is on the AHB-Lite read data (+0.210 ns at ff, on ``ahb_hrdata[8]``).
 
 AHB-Lite and events
 -------------------
@@ -327,20 +327,20 @@ These budgets count from the clock at the block's port registers, taken at the r
      - ``hclk``
      - ``clk_tmg``
    * - ss_100C_1v60
-     - 2.626
-     - 2.480
-     - 1.418
-     - 1.053
+     - 2.637
+     - 2.417
+     - 1.406
+     - 1.074
    * - tt_025C_1v80
-     - 1.473
-     - 1.368
-     - 0.799
-     - 0.576
+     - 1.480
+     - 1.331
+     - 0.785
+     - 0.592
    * - ff_n40C_1v95
-     - 0.983
-     - 0.906
-     - 0.540
-     - 0.384
+     - 0.987
+     - 0.885
+     - 0.529
+     - 0.394
 
 The same arrivals apply to every scan port against the clock of its chain, and in ``shift`` to every functional port against the clock of the logic behind it.
 
@@ -412,18 +412,18 @@ The block has two timed modes, ``func`` and ``shift``. Full scan covers every fl
      - Flops in each chain
    * - 0 to 2
      - ``clk_rx``
-     - 520
+     - 533 or 534
    * - 3 to 13
      - ``clk_core``
-     - 499
+     - 499 or 500
    * - 14
      - ``hclk``
-     - 111
+     - 113
    * - 15
      - ``clk_tmg``
      - 12
 
-The chains hold 7,172 flops in all. The 81 negative-edge capture flops of the receive lanes open chain 0. The flop order of every chain is in the hand-off's scan chain description.
+The chains hold 7,218 flops in all. The 85 negative-edge capture flops of the receive lanes open chain 0. The flop order of every chain is in the hand-off's scan chain description.
 
 SRAM timing views
 =================
@@ -440,7 +440,7 @@ The view limits the slew at the address and mask inputs to 0.04 ns, which no cel
 Open items
 ==========
 
-No item is open, and the block is signed off by the signoff command on the |layout| (``make signoff SIGNOFF_FLAGS=--record``). That run ended ``SIGNOFF PASS llrf: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record``. The project's own checks passed in the same run, among them the skew report at both corners, the utilization (48.01%), the scan chain check, the scan shift of all 16 chains, the four-state reset simulation, the current density check and the read-data net check. The table gives the smallest margins of that run.
+No item is open, and the block is signed off by the signoff command on the |layout| (``make signoff SIGNOFF_FLAGS=--record``). That run ended ``SIGNOFF PASS llrf: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record``. The project's own checks passed in the same run, among them the skew report at both corners, the utilization (47.89%), the scan chain check, the scan shift of all 16 chains, the four-state reset simulation, the current density check, the read-data net check and the bridge's reset race check. The table gives the smallest margins of that run.
 
 .. list-table:: Smallest margins, |layout|
    :header-rows: 1
@@ -450,27 +450,27 @@ No item is open, and the block is signed off by the signoff command on the |layo
      - Limit
      - Run
    * - setup in ``func`` at ss
-     - +0.160 ns from ``u_phase_loop.error_held[0]`` to ``u_phase_loop.u_multiply_c.upper_sum[17]``
+     - +0.189 ns from ``u_ahb_bridge.copy_addr[6]`` to ``u_phase_loop.common_sum_held[29]``
      - 0 ns
      - signoff command (slack check)
    * - setup in ``shift`` at ss
-     - +0.858 ns
+     - +3.056 ns (recovery +0.577 ns, from ``rst_core_n`` to ``g_lane[0].u_rx_lane.sample_valid``)
      - 0 ns
      - signoff command (slack check)
    * - hold, worst corner
-     - +0.032 ns at ff, from ``g_lane[1].u_rx_lane.g_pointer_sync[0].u_read_sync.stage1`` to the scan input of ``g_lane[2].u_rx_lane.g_entry[4].word[3]``
+     - +0.028 ns at ff, from ``scan_in[8]`` to the scan input of ``u_phase_loop.offset[72]``
      - 0 ns
      - signoff command (slack check)
    * - ``clk_core`` skew at ss
-     - 0.605 ns (0.246 ns at ff)
+     - 0.544 ns (0.249 ns at ff)
      - 0.7 ns
      - skew report
    * - clock slew at tt_025C_1v80
-     - 141.8 ps at ``u_beam_cordic.y[58]``
+     - 122.2 ps at ``u_phase_loop.u_multiply_p.lower_sum[9]``
      - 150 ps
      - signoff command (clocks check)
 
-The ECO stage repairs setup with a margin of 0.05 ns on the sign-off's extraction of the routed database, and times the nets that it adds or changes with a placement estimate, because they have no extracted parasitics in that session (before the twelfth layout they were timed with no wire at all). The worst setup path of the |layout| lies inside the phase loop, from ``u_phase_loop.error_held[0]`` into the multiplier ``u_multiply_c``. The next starts in the bridge's address copy register (+0.178 ns), as did the path that failed on the eighth layout. These margins depend on the detailed route, which moved with the SRAMs and the fixed capture cells, so a later route of the same design can give less. The ECO and its limits are described in the run record Closure of the fourth layout, sections Ninth layout and Twelfth layout.
+The ECO stage repairs setup with a margin of 0.05 ns on the sign-off's extraction of the routed database, and times the nets that it adds or changes with a placement estimate, because they have no extracted parasitics in that session (before the twelfth layout they were timed with no wire at all). The worst setup path of the |layout| starts in the bridge's address copy register, as did the path that failed on the eighth layout, and ends in the phase loop (``u_phase_loop.common_sum_held[29]``). The next also starts in that register (``u_ahb_bridge.copy_addr[7]``) and ends in a sequencer's amplitude accumulator (+0.230 ns, ``g_group[1].u_sequencer.amp_acc[43]``). These margins depend on the detailed route, so a later route of the same design can give less. The ECO and its limits are described in the run record Closure of the fourth layout, sections Ninth layout and Twelfth layout.
 
 Two things are not checked by the sign-off. Scan capture has no constraints of its own and is not timed. Current density in the supply grid is not judged, and the project's own current density check covers it instead (see Static drop).
 

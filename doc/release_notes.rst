@@ -2,6 +2,88 @@
 llrf release notes
 ===================
 
+Release 1.4
+===========
+
+Release 1.4 of ``llrf`` is the fourteenth layout, tagged ``v1.4``. Its RTL (2f8326b), flow (96b5342), testbench and checks are those of commit 07b2f53, and the tagged commit adds the run records, the hand-off record and these notes. It is signed off. One ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean checkout of 07b2f53, from an empty build folder, ran every stage without a stop in 2 h 56 min and ended ``SIGNOFF PASS llrf: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`` and ``make signoff: signoff command and own checks completed without failure`` (runs/closure.rst, Fourteenth layout). The hand-off views were built from the same layout and loaded (runs/handoff.rst, Fourteenth layout views).
+
+Changes from release 1.3
+------------------------
+
+- A transfer that waits behind a request from before ``hresetn`` takes its address and write data at the ``hclk`` edge that finds the core free, and is launched at the next edge only if that edge sampled ``hresetn`` high. Release 1.3 launched it at an edge that sampled ``hresetn`` low, with the data of a master in reset, and performed the write with no response. Such a launch now comes one ``hclk`` edge later (interface description, Transfer timing).
+- The bridge's copy of the core reset in ``hclk`` is asserted on an ``hclk`` edge. In release 1.3 it cleared ``ready``, the acknowledge synchronizer and the request toggle asynchronously, so a fall of ``rst_core_n`` inside a setup window could end a write OKAY without performing it, give a one-cycle ERROR, or return read data with bits cleared (design review, T3). A transfer whose data phase ends within three ``hclk`` edges of the fall now ends OKAY and is performed, and any other gets the two-cycle ERROR within seven ``hclk`` cycles, where release 1.3 gave five. ``hclk`` must run during the core reset.
+- A marked sample on a cavity lane restarts that lane's sum. The markers of lanes 1 to 4 are therefore captured at both ``clk_rx`` edges and carried through their FIFOs, and all 85 receive pins have capture flops (170 flops). In release 1.3 the cavity markers were ignored, synthesis removed their capture flops, and the receive budgets were met on 81 of the 85 capture points.
+- The clock stage takes clk_core's sinks off its net before it builds the other clocks' trees, because the tree builder's clock net repair buffered ``clk_core_buffered`` as one long wire on the new netlist.
+- The specification and the interface description give the cycles that a reader had to guess: the port 1 reads of the gate windows and offsets, the cycle in which the gains are taken, the stop command, a start-cycle pulse after a flag release, ``SEQ_STATUS`` and ``TERM``, port 0 after an empty or dropped write-back, the launch behind a request from before ``hresetn``, the ERROR during the core reset and refused transfers behind such a request. The integration notes give what ``rst_rx_n`` acts on as the specification does.
+- The project's own checks gain ``make bridge-race``, with its two bad inputs, in ``make ci`` and ``make signoff``.
+
+The outline and the supply grid are unchanged. No metal-only change or ECO patch was made, so none is left outside the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Release 1.4
+     - Release 1.3
+   * - setup slack at ss, ``func`` / ``shift`` (ns)
+     - 0
+     - +0.189 / +0.577
+     - +0.160 / +0.858
+   * - hold slack, worst corner (ns)
+     - 0
+     - +0.028 at ff_n40C_1v95
+     - +0.032
+   * - clock slew at typical (ps)
+     - 150
+     - 122.2
+     - 141.8
+   * - clk_core insertion / skew at ss, skew report (ns)
+     - 3.5 / 0.7
+     - 3.026 / 0.544
+     - 2.996 / 0.605
+   * - clk_core insertion / skew at ff, skew report (ns)
+     - 3.5 / 0.7
+     - 1.138 / 0.249
+     - 1.128 / 0.246
+   * - clk_rx insertion at ss / ff (ns)
+     - 3.0
+     - 2.562 / 0.956
+     - 2.679 / 1.011
+   * - receive capture points in the skew report
+     - 85
+     - 85 (170 flops)
+     - 81 (162 flops)
+   * - receive offset spread, worst lane and all five, ss (ns)
+     - 0.5 and 1.0
+     - 0.244 and 0.259
+     - 0.265 and 0.355
+   * - read-data nets changed at global route
+     - 0
+     - 0
+     - 0
+   * - static IR drop VDD / VSS
+     - 3%
+     - 0.173% / 0.149%
+     - 0.174% / 0.150%
+   * - current density, worst segment to its limit
+     - 1
+     - 0.723
+     - 0.724
+   * - power (mW)
+     -
+     - 105.3
+     - 106.4
+   * - bridge reset race cases failed
+     - 0
+     - 0 of 4,781
+     - not run
+
+Known weaknesses
+----------------
+
+The ECO routes every signal net again after its repair, and nothing checks the load limits on that route before sign-off. It failed the thirteenth layout on one pin and passed this one. The ECO locks the tie cells, so a cell that it moves can stand inside a tie cell's padding, which only the sign-off DRC judges. The link from a scan input port to its chain head is up to 1.7 mm long and is buffered only by repair. SRAM read paths rest on the kit's typical-only SRAM view with a 10% derate, so their slacks are estimates. Scan capture has no constraints of its own and is not timed. The current density check uses the drop analysis at the typical corner against the kit's limits at 90 C. The lock check of the signoff command compares nothing in a checkout that stands alone. The testbench accepts either OKAY or ERROR for a transfer cut by ``rst_core_n``, and the window and bound of that outcome are checked by ``make bridge-race`` on one register and one gate-window word only. With four cavity engines the cavity markers have no use and the 85 capture points do not hold, and that build is not run. Why the tree builder's clock net repair took ``clk_core_buffered`` for a long wire on this netlist and not on release 1.3's was not found. Tags are kept in the local repository only.
+
 Release 1.3
 ===========
 
@@ -71,7 +153,7 @@ The RTL, constraints, outline and supply grid are unchanged. Where a met5 strap 
 Known weaknesses
 ----------------
 
-Clock slew at typical is the least margin. Its cause is a clk_core band leaf whose buffer drives one register 269 um away. A trial that bounds the reach of the band leaves gave 118.1 ps, but its layout failed on one pin's load after the ECO's re-route, so this release does not have it (runs/closure.rst, Thirteenth layout, a trial of the leaf reach). The ECO routes every signal net again after its repair, and nothing checks the load limits on that route before sign-off. The ECO locks the tie cells, so a cell that it moves can stand inside a tie cell's padding, which only the sign-off DRC judges. The link from a scan input port to its chain head is up to 1.7 mm long and is buffered only by repair. SRAM read paths rest on the kit's typical-only SRAM view with a 10% derate, so their slacks are estimates. Scan capture has no constraints of its own and is not timed. The current density check uses the drop analysis at the typical corner against the kit's limits at 90 C. The lock check of the signoff command compares nothing in a checkout that stands alone. Design review T3 has no test.
+Clock slew at typical was the least margin. Its cause was a clk_core band leaf whose buffer drives one register 269 um away. A trial that bounds the reach of the band leaves gave 118.1 ps, but its layout failed on one pin's load after the ECO's re-route, so this release does not have it (runs/closure.rst, Thirteenth layout, a trial of the leaf reach). The ECO routes every signal net again after its repair, and nothing checks the load limits on that route before sign-off. The ECO locks the tie cells, so a cell that it moves can stand inside a tie cell's padding, which only the sign-off DRC judges. The link from a scan input port to its chain head is up to 1.7 mm long and is buffered only by repair. SRAM read paths rest on the kit's typical-only SRAM view with a 10% derate, so their slacks are estimates. Scan capture has no constraints of its own and is not timed. The current density check uses the drop analysis at the typical corner against the kit's limits at 90 C. The lock check of the signoff command compares nothing in a checkout that stands alone. Design review T3 has no test.
 
 Release 1.2
 ===========

@@ -241,5 +241,32 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 0
      - 0 (signoff drc passed)
      - 0.555
+   * - fourteenth layout, first run: the bridge repairs (first version) and the cavity markers; the clock stage stopped with an empty band after the tree builder's clock net repair buffered clk_core_buffered (closure.rst, Fourteenth layout)
+     - 00fc5a2
+     - clock trees (stopped)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - fourteenth layout, make signoff on a clean clone of 96b5342 from an empty build folder, with the testbench of that commit, which did not yet follow the cavity rule: every layout check passed, and the bench, gate-level simulation, mutants, coverage, power and drop failed or did not run on the old testbench (closure.rst, Fourteenth layout)
+     - 2f8326b, flow 96b5342
+     - full sign-off, GDS
+     - +0.189
+     - 0
+     - +0.028
+     - 0
+     - 0 (signoff drc passed)
+     - 0.550
+   * - fourteenth layout, make signoff on a clean clone of 07b2f53 from an empty build folder, without a stop: the same databases as the run above, SIGNOFF PASS with record, every own check passing (closure.rst, Fourteenth layout)
+     - 2f8326b, flow 96b5342
+     - full sign-off, GDS
+     - +0.189
+     - 0
+     - +0.028
+     - 0
+     - 0 (signoff drc passed)
+     - 0.550
 
-``runs/signoff.csv`` is written by the signoff command (``signoff run signoff/llrf.toml --record``) from the twelfth layout's run, and its check ``record`` compares later runs with it.
+``runs/signoff.csv`` is written by the signoff command (``signoff run signoff/llrf.toml --record``) from the fourteenth layout's run, and its check ``record`` compares later runs with it.
