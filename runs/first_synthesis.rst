@@ -1,6 +1,6 @@
-=========================================
+===========================================
 First synthesis and the cavity engine count
-=========================================
+===========================================
 
 The whole RTL at commit fdccf2a was synthesized with ``make synth`` (Yosys, ss_100C_1v60 Liberty, ABC mapping for the 12 ns clock) once for each allowed value of ``CAV_ENGINES``. The counts include buffers, ties and clock gates and leave out the seven macros (1.71 mm\ :sup:`2`).
 
