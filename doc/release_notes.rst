@@ -10,7 +10,7 @@ Release 1.4 of ``llrf`` is the fourteenth layout, tagged ``v1.4``. Its RTL (2f83
 Changes from release 1.3
 ------------------------
 
-- A transfer that waits behind a request from before ``hresetn`` takes its address and write data at the ``hclk`` edge that finds the core free, and is launched at the next edge only if that edge sampled ``hresetn`` high. Release 1.3 launched it at an edge that sampled ``hresetn`` low, with the data of a master in reset, and performed the write with no response. Such a launch now comes one ``hclk`` edge later (interface description, Transfer timing).
+- A transfer that waits behind a request from before ``hresetn`` takes its address and write data at the ``hclk`` edge that finds the core free, and is launched at the next edge only if the edge that took them sampled ``hresetn`` high. Release 1.3 launched it at an edge that sampled ``hresetn`` low, with the data of a master in reset, and performed the write with no response. Such a launch now comes one ``hclk`` edge later (interface description, Transfer timing).
 - The bridge's copy of the core reset in ``hclk`` is asserted on an ``hclk`` edge. In release 1.3 it cleared ``ready``, the acknowledge synchronizer and the request toggle asynchronously, so a fall of ``rst_core_n`` inside a setup window could end a write OKAY without performing it, give a one-cycle ERROR, or return read data with bits cleared (design review, T3). A transfer whose data phase ends within three ``hclk`` edges of the fall now ends OKAY and is performed, and any other gets the two-cycle ERROR within seven ``hclk`` cycles, where release 1.3 gave five. ``hclk`` must run during the core reset.
 - A marked sample on a cavity lane restarts that lane's sum. The markers of lanes 1 to 4 are therefore captured at both ``clk_rx`` edges and carried through their FIFOs, and all 85 receive pins have capture flops (170 flops). In release 1.3 the cavity markers were ignored, synthesis removed their capture flops, and the receive budgets were met on 81 of the 85 capture points.
 - The clock stage takes clk_core's sinks off its net before it builds the other clocks' trees, because the tree builder's clock net repair buffered ``clk_core_buffered`` as one long wire on the new netlist.
