@@ -2,10 +2,22 @@
 llrf release notes
 ===================
 
+Release 1.5
+===========
+
+Release 1.5 of ``llrf`` is the layout of release 1.4 with corrected documents, tagged ``v1.5`` on the commit that adds these notes to commit dab65cb. Its RTL, constraints, flow, testbench and checks are those of commit 07b2f53, as in release 1.4, and every later commit changes only the README, the run records and the notes (``git diff --stat 07b2f53 dab65cb``). The sign-off of release 1.4 therefore stands for this release (runs/closure.rst, Fourteenth layout), and no stage was run again.
+
+Changes from release 1.4
+------------------------
+
+- The README and the run record of the fourteenth layout said that the AHB bridge never launches a waiting request at an edge that samples ``hresetn`` low. The bridge takes such a request's address and write data at one ``hclk`` edge and launches it at the next only if the first edge sampled ``hresetn`` high. A fall of ``hresetn`` in the cycle after the first edge therefore still launches the request whole at an edge that samples ``hresetn`` low, and the core performs it with no response, as the interface description gives (Where requests meet). Both sentences now say this, and the release 1.4 note on the bridge names the edge that decides the launch.
+
+The figures and the known weaknesses of release 1.4 hold unchanged.
+
 Release 1.4
 ===========
 
-Release 1.4 of ``llrf`` is the fourteenth layout, tagged ``v1.4``. Its RTL (2f8326b), flow (96b5342), testbench and checks are those of commit 07b2f53, and the tagged commit adds the run records, the hand-off record and these notes. It is signed off. One ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean checkout of 07b2f53, from an empty build folder, ran every stage without a stop in 2 h 56 min and ended ``SIGNOFF PASS llrf: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`` and ``make signoff: signoff command and own checks completed without failure`` (runs/closure.rst, Fourteenth layout). The hand-off views were built from the same layout and loaded (runs/handoff.rst, Fourteenth layout views).
+Release 1.4 of ``llrf`` is the fourteenth layout, tagged ``v1.4``. Its RTL (2f8326b), flow (96b5342), testbench and checks are those of commit 07b2f53, and the tagged commit, 082b421, adds the run records, the hand-off record and these notes. It is signed off. One ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean checkout of 07b2f53, from an empty build folder, ran every stage without a stop in 2 h 56 min and ended ``SIGNOFF PASS llrf: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`` and ``make signoff: signoff command and own checks completed without failure`` (runs/closure.rst, Fourteenth layout). The hand-off views were built from the same layout and loaded (runs/handoff.rst, Fourteenth layout views).
 
 Changes from release 1.3
 ------------------------
