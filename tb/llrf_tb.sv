@@ -2617,6 +2617,94 @@ module llrf_tb;
       wait_cycles(30);
     end
     for (int g = 0; g < 4; g++) bus_read(16'h0050 + 16'(4 * g), value);
+    waiting_status();
+  endtask
+
+  // group 3 waiting at breakpoint index
+  function automatic bit waits_at(input int index);
+    seq_t q;
+    q = hyps[0].seq[3];
+    return q.running && q.length == 0 && q.ready && q.fetch_index == 7'(index);
+  endfunction
+
+  task automatic waiting_status();
+    logic [31:0] value;
+    int id, hits, tries;
+
+    // groups 1 and 2 stopped
+    bus_write(16'h0044, 32'h0);
+    bus_write(16'h0048, 32'h0);
+
+    // short durations, waited on after a run write and after a segment
+    for (int k = 110; k <= 112; k++) begin
+      bus_write(16'h2800 + 16'(k * 16), rand32());
+      bus_write(16'h2800 + 16'(k * 16 + 4), 32'(rand_range(-90000, 90000)));
+      bus_write(16'h2800 + 16'(k * 16 + 8), 32'(rand_range(-90000, 90000)));
+    end
+    bus_write(16'h2800 + 16'(112 * 16 + 12), control_word(0, 0, 0, 0));
+    for (int duration = 1; duration <= 8; duration++) begin
+      bus_write(16'h2800 + 16'(110 * 16 + 12), control_word(duration, 1, 5, 0));
+      bus_write(16'h2800 + 16'(111 * 16 + 12), control_word(duration, 1, 5, 1));
+      start_group(3, 110);
+      for (int index = 110; index <= 111; index++) begin
+        while (!waits_at(index)) @(posedge clk_core);
+        bus_read(16'h005C, value);
+        if (value[9:8] != 2'b11)
+          fail($sformatf("SEQ_STATUS[3] reads %h while group 3 waits for line 5 at breakpoint %0d of duration %0d, the interface description gives running and waiting at 1",
+                         value, index, duration));
+        fire_events(8'h20);
+      end
+      while (hyps[0].seq[3].running) @(posedge clk_core);
+      bus_read(16'h005C, value);
+      if (value[9:8] != 2'b00)
+        fail($sformatf("SEQ_STATUS[3] reads %h after line 5 released both breakpoints of duration %0d and the program ended, the interface description gives running and waiting at 0",
+                       value, duration));
+    end
+
+    // duration 0 waiting on a silent line
+    for (int k = 120; k <= 121; k++) begin
+      bus_write(16'h2800 + 16'(k * 16), rand32());
+      bus_write(16'h2800 + 16'(k * 16 + 4), 32'(rand_range(-90000, 90000)));
+      bus_write(16'h2800 + 16'(k * 16 + 8), 32'(rand_range(-90000, 90000)));
+    end
+    bus_write(16'h2800 + 16'(120 * 16 + 12), control_word(64, 0, 0, 2));
+    bus_write(16'h2800 + 16'(121 * 16 + 12), control_word(0, 1, 6, 0));
+    hits = 0;
+    tries = 0;
+    for (int i = 0; i < 6; i++) begin
+      real delta;
+      longint decide;
+      delta = 0.25 + 2.0 * i;
+      start_group(3, 120);
+      while (!(hyps[0].seq[3].running && hyps[0].seq[3].length != 0 && hyps[0].seq[3].index == 7'd120))
+        @(posedge clk_core);
+      decide = cyc - longint'(hyps[0].seq[3].position) + longint'(hyps[0].seq[3].length);
+      if (decide - 2 < earliest_c1(delta)) begin
+        fail($sformatf("bench: no read can reach cycle %0d with H1 %.2f ns before C1", decide, delta));
+        continue;
+      end
+      place_transfer(0, 16'h005C, 0, decide - 2, delta, id);
+      bus_wait(id);
+      tries++;
+      value = bus_rdata[id];
+      if (bus_error[id] || bus_aborted[id] || bus_xfer[id] < 0) fail("read of SEQ_STATUS[3] refused");
+      else begin
+        longint performed;
+        // an unexplained read has no performed cycle, and the one it was placed for stands in
+        performed = bus_performed.exists(id) ? bus_performed[id] : xfers[bus_xfer[id]].pmin;
+        if (performed == decide) hits++;
+        if (value[9] || (performed <= decide && !value[8]))
+          fail($sformatf("SEQ_STATUS[3] reads %h in cycle %0d, with a breakpoint of duration 0 that waits for line 6 decided in cycle %0d, the interface description gives waiting 0, and running 1 up to that cycle",
+                         value, performed, decide));
+      end
+      bus_read(16'h005C, value);
+      if (value[9:8] != 2'b00)
+        fail($sformatf("SEQ_STATUS[3] reads %h after a breakpoint of duration 0 waiting for line 6 ended the program, the interface description gives running and waiting at 0",
+                       value));
+    end
+    $display("events: waiting read at breakpoint durations 1 to 8, and in the decide cycle of a duration of 0 at %0d of %0d hclk phases",
+             hits, tries);
+    if (hits == 0) fail("bench: no SEQ_STATUS read was performed in the decide cycle of a duration of 0");
   endtask
 
 
