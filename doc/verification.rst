@@ -29,7 +29,7 @@ Runs
    * - ``test=short_turn``
      - R2, a turn shorter than the pipeline, with a gate-window word past the last slot that would open slot 0 at sample 1 if the gate used it at a marker
    * - ``test=events``
-     - R4 and S3, an event in each of the last cycles of the preceding segment and before the breakpoint is fetched, and R6 after odd and even event counts
+     - R4 and S3, an event in each of the last cycles of the preceding segment and before the breakpoint is fetched, and R6 after odd and even event counts. ``SEQ_STATUS`` is read while a group waits for an event at breakpoints of durations 1 to 8, after a run write and after a segment, and must show ``waiting`` and ``running`` at 1. A breakpoint of duration 0 with its wait bit set on a line that never pulses ends the program, and a ``SEQ_STATUS`` read placed in its decide cycle at six phases of ``hclk`` must show ``waiting`` at 0 and ``running`` at 1
    * - ``test=ahb``
      - non-word, unaligned and unmapped accesses, accesses during the core reset and at each ``hclk`` edge after its release, back-to-back transfers, a transfer in the first cycle after ``hresetn`` (S2), and ``hresetn`` falling at 79 phases around the launch edge of a write. A ``HARMONIC`` write in the first cycle after an ``hresetn`` release waits for a read cut off by that reset, with the read's acknowledge at six phases of ``clk_core`` from 7.75 ns before to 3.75 ns after the write's H1, and ``hresetn`` falls again so that it is first sampled low at the first, second or third ``hclk`` edge after that H1. The write must be dropped when the edge at which it takes its address and data samples ``hresetn`` low, and performed otherwise, which is checked by reading ``HARMONIC`` back and at the transmit phase
    * - ``test=scenario``
