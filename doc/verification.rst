@@ -37,7 +37,7 @@ Runs
    * - ``test=bus_timing``
      - every access class of the transfer timing table at 24 phases of ``hclk`` against ``clk_core``, with every word written read back, and a ``SEQ_CTRL`` write with the run bit in the start cycle of a segment, in each of the six cycles of the fetch that follows it and in the cycle after that fetch
 
-In the sign-off of the tenth layout (``make signoff`` on a clean checkout of 8714776) all twelve runs passed in 5.0 s of simulation, the longest being ``test=ahb`` with 0.7 s. The bench caught 29 of 30 mutants and 20 of 20 in control logic, and reached 100% of lines and 99.6% of branches (254 of 255, the one left being the saturation below). Gate-level simulation passed every run on the synthesized and the final netlist, from three random starts and from all ones. The bench then gained the other-row writes of ``test=collide`` and the past-the-last-slot word of ``test=short_turn``. With them, ``signoff run signoff/llrf.toml --only lock,design,bench,gatesim,mutants,coverage`` on the same netlists passed every run in 4.3 s of simulation (the longest ``test=events`` with 0.6 s), every gate-level run, 29 of 30 and 20 of 20 mutants, and the same coverage. After the cavity markers of ``test=resets`` and the waiting write of ``test=ahb`` were added, ``signoff run signoff/llrf.toml --only lock,design,bench,mutants,coverage`` on the RTL passed every run in 5.8 s of simulation (the longest ``test=workload`` with 0.8 s), caught 29 of 30 mutants and 20 of 20 in control logic, and reached the same coverage. The bench is at the sign-off's limit of twelve runs, so a new test must join an existing run.
+In the sign-off of the tenth layout (``make signoff`` on a clean checkout of 8714776) all twelve runs passed in 5.0 s of simulation, the longest being ``test=ahb`` with 0.7 s. The bench caught 29 of 30 mutants and 20 of 20 in control logic, and reached 100% of lines and 99.6% of branches (254 of 255, the one left being the saturation below). Gate-level simulation passed every run on the synthesized and the final netlist, from three random starts and from all ones. The bench then gained the other-row writes of ``test=collide`` and the past-the-last-slot word of ``test=short_turn``. With them, ``signoff run signoff/llrf.toml --only lock,design,bench,gatesim,mutants,coverage`` on the same netlists passed every run in 4.3 s of simulation (the longest ``test=events`` with 0.6 s), every gate-level run, 29 of 30 and 20 of 20 mutants, and the same coverage. After the cavity markers of ``test=resets`` and the waiting write of ``test=ahb`` were added, ``signoff run signoff/llrf.toml --only lock,design,bench,mutants,coverage`` on the RTL passed every run in 5.8 s of simulation (the longest ``test=workload`` with 0.8 s), caught 29 of 30 mutants and 20 of 20 in control logic, and reached the same coverage. With the ``SEQ_STATUS`` reads of ``test=events`` added, ``.ci/run`` on a clean clone of commit 430a34b passed every run in 6.0 s of simulation (the longest ``test=bus_timing`` with 0.9 s, ``test=events`` 0.4 s for 73 us of simulated time), caught 29 of 30 mutants and 20 of 20 in control logic, and reached the same coverage. The bench is at the sign-off's limit of twelve runs, so a new test must join an existing run.
 
 Bus transfer timing
 -------------------
@@ -157,7 +157,11 @@ Known gaps
 * The mutant ``ahb_haddr[4]`` stuck at 0 in the bridge's upper address compare survives. Bit 4 cannot change a comparison with 0x3000, and the tool's proof timed out.
 * The saturation of the beam sample counter is not reached (one branch). It needs 65,535 samples without a marker, and no legal window table can tell it from a wrap.
 * After a functional release of ``rst_rx_n`` or ``rst_core_n``, the testbench also accepts a capture or write one ``clk_rx`` edge earlier than the specification gives.
-* The extra mutant draws (``signoff run signoff/llrf.toml --only mutants --seed N``, seeds 2, 3 and 4) catch 29, 28 and 28 of 30 mutants and 20 of 20 in control logic. Three earlier survivors are now caught: a gate-window or offset write held by a port 1 read of any row (``test=collide``), and the gate testing samples before the new turn's window word arrives (``test=short_turn``). The five survivors left cannot change a port or a register read under legal inputs, and the signoff command's proofs cut out the synchronizer instances or reach their limit on time frames.
+* The extra mutant draws (``signoff run signoff/llrf.toml --only design,bench,mutants --seed N``) on the bench of commit 430a34b catch 29, 26 and 27 of 30 mutants for seeds 2, 3 and 4, and 20 of 20 in control logic. The draws differ from those of earlier releases because the RTL has changed since. Five of the eight survivors are the classes of the next two items: ``toggle_seen`` without its reset (seeds 2 and 3), bit 0 of lane 1's read pointer synchronized into ``clk_rx`` stuck at 1 (seed 3) and the two changes to ``restart_done`` (seed 4). The other three have no test:
+
+  * The Booth digit compare ``bits == 3'b011`` of the ``Kp`` multiplier changed to ``3'b010`` (seed 3). The tool does not name the digit. In digit 0 the lowest bit is the padding 0, so ``011`` never occurs there, and ``010`` already selects the single multiple, so the product cannot change. The same change made in digit 0 alone passed every run, and made in digit 1 or in digit 7 alone it failed ``test=workload`` and ``test=rx_clock``. Digits 2 to 6 were not tried.
+  * The receive capture reset synchronizer not bypassed in ``shift`` (``test_mode`` stuck at 0, seed 3). With ``test_mode`` at 1 this releases the capture reset two ``clk_rx`` edges late. Its effect at the ports was not analysed.
+  * The reset of the bridge's acknowledge synchronizer taken straight from the core reset in ``func`` (``test_mode`` inverted, seed 4). The bridge then sees a fall or a release of ``rst_core_n`` up to two ``hclk`` edges early. The testbench accepts either response for a transfer cut by ``rst_core_n`` (below), and no run was made to show whether a port can tell the change.
 * With its reset removed, ``toggle_seen`` of the event synchronizer (seeds 2 and 3) loads ``toggle_synced`` at every ``clk_core`` edge. The core reset holds the synchronizer at 0 for at least one such edge, so ``toggle_seen`` is 0 at the release as with the reset. Only a core reset without a ``clk_core`` edge could tell them apart.
 * Bit 0 of a read pointer synchronized into ``clk_rx`` stuck at 1 (seed 3) and the two changes to ``restart_done`` (seed 4) act only through the full flag of a receive FIFO. The first needs seven words seen by the write side and the others a full FIFO. At 64 MHz a word is freed within about 80 ns of its write, so the write side sees at most five words, or six when every synchronizer takes its change one edge late.
 * The gate-window case of ``test=short_turn`` rests on the window rules applying only to slots 0 to ``last_slot``. Its row 2 lies past the last slot and opens and closes at sample 1.
