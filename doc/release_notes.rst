@@ -2,6 +2,19 @@
 llrf release notes
 ===================
 
+Release 1.6
+===========
+
+Release 1.6 of ``llrf`` is the layout of release 1.4 with a stronger testbench, tagged ``v1.6`` on the commit that adds these notes. Its RTL, constraints and flow are those of commit 07b2f53, and commit 430a34b adds to ``test=events`` the reads of ``SEQ_STATUS`` that the sequencer's ``waiting`` bit had lacked. One ``make signoff THREADS=8`` on a clean checkout of 430a34b, from an empty build folder, ran every stage without a stop in 2 h 32 min and ended ``SIGNOFF PASS llrf: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`` and ``make signoff: signoff command and own checks completed without failure``. Its ``record`` check found every recorded figure of release 1.4 again (runs/closure.rst, Fourteenth layout with the waiting-status test). The hand-off views were not built again. Those of release 1.4 come from a build whose recorded figures, wire length and cell area among them, this run gave exactly, but the two builds' files were not compared byte for byte.
+
+Changes from release 1.5
+------------------------
+
+- ``test=events`` reads ``SEQ_STATUS`` while a group waits for an event at breakpoints of durations 1 to 8, after a run write and after a segment, and requires ``waiting`` and ``running`` at 1. It also places a read in the decide cycle of a duration-0 breakpoint whose wait bit is set, at six phases of ``hclk``, and requires ``waiting`` at 0 with ``running`` still at 1. A sequencer that reports ``waiting`` only for durations other than 1 passed every earlier run and now fails this one. No RTL was changed.
+- The verification notes give the extra mutant draws on this bench (seeds 2, 3 and 4 catch 29, 26 and 27 of 30, and 20 of 20 in control logic) and list the three survivors outside the known classes, which have no test yet (Verification, Known gaps).
+
+The figures of release 1.4 hold unchanged. Its known weaknesses stand, and the three mutant survivors above are added to them.
+
 Release 1.5
 ===========
 

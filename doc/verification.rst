@@ -37,7 +37,7 @@ Runs
    * - ``test=bus_timing``
      - every access class of the transfer timing table at 24 phases of ``hclk`` against ``clk_core``, with every word written read back, and a ``SEQ_CTRL`` write with the run bit in the start cycle of a segment, in each of the six cycles of the fetch that follows it and in the cycle after that fetch
 
-In the sign-off of the tenth layout (``make signoff`` on a clean checkout of 8714776) all twelve runs passed in 5.0 s of simulation, the longest being ``test=ahb`` with 0.7 s. The bench caught 29 of 30 mutants and 20 of 20 in control logic, and reached 100% of lines and 99.6% of branches (254 of 255, the one left being the saturation below). Gate-level simulation passed every run on the synthesized and the final netlist, from three random starts and from all ones. The bench then gained the other-row writes of ``test=collide`` and the past-the-last-slot word of ``test=short_turn``. With them, ``signoff run signoff/llrf.toml --only lock,design,bench,gatesim,mutants,coverage`` on the same netlists passed every run in 4.3 s of simulation (the longest ``test=events`` with 0.6 s), every gate-level run, 29 of 30 and 20 of 20 mutants, and the same coverage. After the cavity markers of ``test=resets`` and the waiting write of ``test=ahb`` were added, ``signoff run signoff/llrf.toml --only lock,design,bench,mutants,coverage`` on the RTL passed every run in 5.8 s of simulation (the longest ``test=workload`` with 0.8 s), caught 29 of 30 mutants and 20 of 20 in control logic, and reached the same coverage. With the ``SEQ_STATUS`` reads of ``test=events`` added, ``.ci/run`` on a clean clone of commit 430a34b passed every run in 6.0 s of simulation (the longest ``test=bus_timing`` with 0.9 s, ``test=events`` 0.4 s for 73 us of simulated time), caught 29 of 30 mutants and 20 of 20 in control logic, and reached the same coverage. The bench is at the sign-off's limit of twelve runs, so a new test must join an existing run.
+In the sign-off of the tenth layout (``make signoff`` on a clean checkout of 8714776) all twelve runs passed in 5.0 s of simulation, the longest being ``test=ahb`` with 0.7 s. The bench caught 29 of 30 mutants and 20 of 20 in control logic, and reached 100% of lines and 99.6% of branches (254 of 255, the one left being the saturation below). Gate-level simulation passed every run on the synthesized and the final netlist, from three random starts and from all ones. The bench then gained the other-row writes of ``test=collide`` and the past-the-last-slot word of ``test=short_turn``. With them, ``signoff run signoff/llrf.toml --only lock,design,bench,gatesim,mutants,coverage`` on the same netlists passed every run in 4.3 s of simulation (the longest ``test=events`` with 0.6 s), every gate-level run, 29 of 30 and 20 of 20 mutants, and the same coverage. After the cavity markers of ``test=resets`` and the waiting write of ``test=ahb`` were added, ``signoff run signoff/llrf.toml --only lock,design,bench,mutants,coverage`` on the RTL passed every run in 5.8 s of simulation (the longest ``test=workload`` with 0.8 s), caught 29 of 30 mutants and 20 of 20 in control logic, and reached the same coverage. With the ``SEQ_STATUS`` reads of ``test=events`` added, ``.ci/run`` on a clean clone of commit 430a34b passed every run in 6.0 s of simulation (the longest ``test=bus_timing`` with 0.9 s, ``test=events`` 0.4 s for 73 us of simulated time), caught 29 of 30 mutants and 20 of 20 in control logic, and reached the same coverage. ``make signoff`` on a clean clone of the same commit passed every run on the synthesized and the final netlist as well, from three random starts and from all ones (runs/closure.rst, Fourteenth layout with the waiting-status test). The bench is at the sign-off's limit of twelve runs, so a new test must join an existing run.
 
 Bus transfer timing
 -------------------

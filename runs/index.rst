@@ -268,5 +268,14 @@ Each run that decided something has a record in this folder. Slacks are at the s
      - 0
      - 0 (signoff drc passed)
      - 0.550
+   * - fourteenth layout, make signoff on a clean clone of 430a34b (the waiting-status reads of test=events) from an empty build folder, without a stop: SIGNOFF PASS, record passing against the run above, every own check passing (closure.rst, Fourteenth layout with the waiting-status test)
+     - 2f8326b, flow 96b5342
+     - full sign-off, GDS
+     - +0.189
+     - 0
+     - +0.028
+     - 0
+     - 0 (signoff drc passed)
+     - 0.550
 
 ``runs/signoff.csv`` is written by the signoff command (``signoff run signoff/llrf.toml --record``) from the fourteenth layout's run, and its check ``record`` compares later runs with it.
